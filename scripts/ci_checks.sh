@@ -1,0 +1,36 @@
+#!/usr/bin/env bash
+# Landing checks: locked limits, design and bench through signoff, and the generated vectors
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+for tool in signoff verilator python3; do
+    if ! command -v "$tool" >/dev/null; then
+        echo "missing tool: $tool"
+        exit 1
+    fi
+done
+
+# Vectors must equal what the model writes
+scratch=$(mktemp -d)
+cp -r tests/cases "$scratch/committed"
+if python3 model/make_cases.py >/dev/null && diff -rq "$scratch/committed" tests/cases; then
+    echo "PASS cases: tests/cases equals the model's output"
+    passed=$((passed + 1))
+else
+    echo "FAIL cases: tests/cases differs from the model's output"
+    failed=$((failed + 1))
+fi
+rm -rf "$scratch"
+
+# Sign-off groups that need only the sources
+if signoff run signoff/gather_engine.toml --only lock,design,bench; then
+    passed=$((passed + 1))
+else
+    failed=$((failed + 1))
+fi
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
