@@ -1,0 +1,748 @@
+=========================
+Gather datatype engine
+=========================
+
+The gather datatype engine turns a send work request into host reads and packed output beats. The driver
+compiles each noncontiguous send datatype into a list of 64-bit interval entries, and the engine walks that
+list, reads the fragments from host memory and packs them into 64-byte beats for the packet builder. The NIC
+carries one engine per port.
+
+The block is closed in ASAP7 as one flat level, ``gather_engine``. Stepping A0 runs at 980 ps. Stepping B0
+runs at 940 ps and is reached by timing ECO rounds on the frozen A0 database. Everything seen at the ports
+and registers is specified in *Gather datatype engine interface* (``interface.rst``), and this document
+refers to it for formats and rules rather than repeating them.
+
+Data flow
+=========
+
+A work request enters on the west edge and is looked up in the interval cache by its datatype handle. The
+run expander reads the handle's entries from the cache, issues the host reads that cover the fragments, and
+writes groups of byte-move operations into the fragment queue. Read data comes back on the west stream, passes
+through the input buffer into a two-beat byte window, and the crossbar moves each group's bytes from the window
+into a four-beat output accumulator. Full beats leave on the east edge. Data flows from west to east, and the
+floorplan follows it.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - contents
+   * - work queue
+     - ``work_queue``
+     - four work requests in flops, each with its cache slot once looked up
+   * - interval cache
+     - ``interval_cache``
+     - 32-slot tag store, fill state and LRU ranks in flops, a refill hold register, and eight 256 × 64
+       banks behind ``sram_sp_256x64``
+   * - run expander
+     - ``run_expander``
+     - list walk, repeat expansion, operation groups and payload reads
+   * - read-request port
+     - ``read_request_port``
+     - merges refill and payload reads, counts payload tags and outstanding reads, and drives ``rreq_*``
+       through a two-entry stage
+   * - fragment queue
+     - ``fragment_queue``
+     - 1,024 operations of 32 bits in four 128 × 64 register files behind ``sram_2p_128x64``
+   * - input buffer
+     - ``input_buffer``
+     - the read-data input register (R1), tag and keep checks, 64 beats in eight 64 × 64 register files behind
+       ``sram_2p_64x64``, and the two-beat window in flops
+   * - crossbar
+     - ``crossbar``, ``byte_rotator`` (NFRAG copies), ``byte_merge``, ``output_stage``
+     - group issue, rotation, byte-mask merge, the accumulator and the two-entry east output stage
+   * - registers
+     - ``apb_regs``
+     - the APB slave in the ``apb_clk`` domain and every crossing between the two clocks
+   * - wrappers
+     - ``clock_gate``, ``sync_2ff``, ``reset_sync`` and the SRAM wrappers
+     - the only places where kit cells and macros appear
+
+``NFRAG`` is the number of fragments merged into one beat per cycle, and the number of rotators. It is the
+parameter that moves the size most. We plan with NFRAG = 4, and the first synthesis sets it (see
+`Cell and instance budget`_).
+
+Operation
+=========
+
+Work queue and interval cache
+-----------------------------
+
+The work queue accepts up to four work requests and looks each one up in the cache in arrival order. A
+lookup compares the handle with all 32 tags. A hit, including a hit on a slot whose refill is still arriving,
+gives the request that slot. A miss takes a victim, writes the handle into its tag, marks it filling and
+issues a 512-byte refill read from the table base plus 512 times the handle. The request keeps its slot until
+the expander has finished it, so a slot that a queued request holds is never a victim.
+
+The victim is the least recently looked-up slot that no queued request holds and that is not filling. Every
+finished lookup, hit or miss, makes its slot the most recent. After a core reset the ranks are in slot order,
+with slot 0 the oldest. A slot is filling from the issue of its refill to that refill's last beat, so late
+beats of an earlier refill can never land in a slot that has been given to another handle. Refills return in
+issue order, so at most one slot is filling without being held. With four held slots at most, at least 26
+slots remain candidates and a lookup never waits for a victim.
+
+A refill beat carries eight entries, one for each bank. Entry e of slot s lies in bank e mod 8 at word
+8s + (e div 8), so a beat writes the same word in every bank. The bank that the expander reads in that cycle
+is skipped, and its entry waits in the hold register and is written in the next cycle in which that bank is
+free. R1 takes a new refill beat only when the hold register is empty, with ``rd_tready`` low meanwhile. An
+eight-beat refill therefore takes between 8 and 16 cycles of the read-data port while the expander reads a bank
+every cycle. The expander may start on a slot that is still filling, but it reads entry e only after entry e is
+in its bank (not in the hold register), so we never rely on the macros' read-during-write behaviour.
+
+A rising edge of the synchronized flush, and the sampling of a new table base, clear every tag valid bit.
+A lookup in progress finishes first and its tag is cleared with the others, and lookups wait until the clear
+is done. The clear releases no slot. Held slots stay held and filling slots keep filling until their requests
+finish, so requests already looked up complete with the lists they found.
+
+Run expander
+------------
+
+The expander takes work requests in order and walks each list from entry 0. It reads the next entry from the
+cache while the current one expands, so the bank read and its bank select end in a register and never sit
+inside the expansion loop. A list ends at the first entry with bit 63 set. A list whose 64 entries all have
+bit 63 clear ends after entry 63, and the list error is raised. That list's packet ends there with
+``tx_tlast`` as usual.
+
+For each entry the expander issues the payload reads of the read rules in the interface document. An entry is
+chained when its gap (stride minus length) is 0 to 63 bytes, and one byte range then covers all its fragments.
+Every other entry, overlapping (stride below length) or sparse (gap of 64 bytes or more), gets a range for each
+fragment. The ranges are cut at 4 KiB boundaries into reads.
+
+The expander also writes operations into the fragment queue. An operation moves at most 64 bytes. It names
+its source position in the two-beat window (0 to 127), its destination byte in the accumulator and its length.
+Each cycle the expander writes one group of up to NFRAG operations. A group belongs to one entry and takes its
+sources from two consecutive beats of one read response, so a group never spans two reads, a 4 KiB boundary or
+two entries.
+
+The size of a group depends on the current lane L, which is the running address mod 64 and also the window
+position of the first source byte. For an entry of length n and stride d, k fragments fit in a group when all
+of these hold:
+
+* L + (k − 1) × d + n ≤ 128,
+* k × n ≤ 128,
+* k × ⌈n / 64⌉ ≤ NFRAG,
+* k = 1 if the entry is not chained.
+
+A fragment with L + remaining > 128 is split, whatever its length. Each step takes min(remaining, 128 − L)
+bytes as up to two operations, and the step that finishes the fragment carries only its remainder. A 100-byte
+fragment at lane 40 therefore goes as 88 bytes (operations of 64 and 24) and then 12 bytes at lane 0.
+
+The thresholds and the multiples of the stride up to NFRAG are computed once for each entry. The loop then
+adds all k candidates to the running offset in parallel and selects one of them, or the next entry's offset.
+That is the single 32-bit add and select of the expansion loop, with 6-bit compares beside the adds. The
+running offset fits in 32 bits, because 2^24 + 4,095 × 65,535 is below 2^32.
+
+.. list-table:: Operation word in the fragment queue
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - field
+   * - 6:0
+     - source position in the window
+   * - 12:7
+     - length minus one
+   * - 20:13
+     - destination, the packet byte offset mod 256
+   * - 21
+     - last operation of its group
+   * - 22
+     - last operation of its packet
+   * - 24:23
+     - window advance in beats before this group (0 to 2), on the first operation of a group only
+   * - 31:25
+     - zero
+
+The window stream is the sequence of payload beats in arrival order. The window starts with stream beats 0 and
+1, and the first group after a core reset has advance 0. Each packet starts on a fresh accumulator beat.
+
+Fragment queue
+--------------
+
+The queue holds 1,024 operations, which covers the host round trip at one group a cycle. Operation i lies in
+macro (i div 2) mod 4, in half i mod 2 of word i div 8. Any five consecutive operations touch each macro at
+most once, so NFRAG up to 5 needs one write and one read per macro a cycle, and a half-word write uses the
+write mask. The crossbar reads the queue ahead into a small register queue, so no SRAM read sits in the
+group-issue loop.
+
+Input buffer and window
+-----------------------
+
+R1 takes each read-data beat next to the west pins, with a skid entry so that ``rd_tready`` can leave a
+register. It checks the tag and keep of each beat and sends refill beats to the cache and payload beats towards
+the window. A payload beat goes straight into the window when the buffer is empty and the window has room, and
+otherwise through the 64-beat buffer. Macro k of the buffer holds bytes 8k to 8k + 7 of every beat, and the
+buffer's read data register is the last stage before the window.
+
+Crossbar
+--------
+
+The crossbar issues one group a cycle when the window holds the group's sources and the accumulator has room.
+Each rotator first selects the 64 source lanes of its operation from the 128 window positions into a 512-bit
+register (X1), then rotates them to the destination lanes, and the byte-mask merge writes them into the
+accumulator (X2).
+
+When only the first source beat of a group is in the window, the crossbar issues the bytes that come from that
+beat under a byte mask, and the rest when the second beat arrives. A finished output beat then never waits for
+a later read-data beat, which keeps the latency bound with a host stall inside a response.
+
+The accumulator holds four beats and its room is counted in beats. A group issues when the beats from the
+oldest unsent one to the last one that the group writes number at most four, counting groups still in X1 and
+X2, crediting the beat sent in this cycle and counting a packet's last beat as a whole beat. The accumulator
+sends a beat when it is full or ends its packet. With that count the output sends one beat a cycle for groups of
+16, 32 or 64 bytes at any lane.
+
+``tx_tready`` and ``rreq_ready`` steer a two-entry output stage at their ports (the output register and one
+skid entry), because a registered ready would send a beat only every other cycle. Everything behind the stage
+runs on the stage's registered room.
+
+Registers and crossings
+-----------------------
+
+``apb_regs`` runs on ``apb_clk`` and holds the control, table base and error registers. The enable and flush
+bits cross into the core through ``sync_2ff``. The table base is held data, which the core samples only at the
+rising edge of the synchronized enable, so the driver writes it while the engine is disabled. Idle, the core's
+reset state and the enable seen by the core cross into the APB domain as synchronized levels. Each error class
+crosses as a four-phase request and acknowledge, so a reset of either domain alone neither repeats nor invents
+an event. Events of one class that arrive during a handshake are merged into the next one. Every crossing is
+bounded by a maximum delay of one core period.
+
+Pipeline and latency
+====================
+
+The latency bound counts from the read-data beat that completes an output beat (or ends its packet) to that
+output beat. With the input buffer empty and the output ready, the completing beat takes five cycles to the
+east port.
+
+.. list-table:: Pipeline from the west stream to the east stream
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - cycle
+     - stage
+     - work
+   * - 1
+     - R1
+     - input register at the west pins, tag and keep checks
+   * - 2
+     - W
+     - window load, bypassing the input buffer
+   * - 3
+     - X1
+     - each rotator selects its 64 source lanes into a 512-bit register
+   * - 4
+     - X2
+     - each rotator rotates to the destination lanes and the merge writes the accumulator
+   * - 5
+     - T1
+     - output register at the east pins
+
+The group that uses a beat is already decoded when the beat arrives, because the expander runs ahead of the
+data. A beat that goes through the input buffer takes two cycles more (buffer write, then its read data
+register), so seven cycles. The bound is ten cycles, and the transmit scheduler's cut-through timer depends on
+it, so we close timing within these stages and add none. That leaves three cycles of margin through the
+buffer and five on the bypass.
+
+An output beat that still waits for bytes of later reads cannot leave before they arrive. With 8-byte fragments
+at a stride of 1,024, beat 0 needs the bytes of reads 0 to 7, and it is read 7's beat that completes it. The
+latency run measures both this case and contiguous data.
+
+Throughput
+==========
+
+One beat a cycle is 512 bits every 0.98 ns, or 522 Gb/s at A0, and 545 Gb/s at B0. The engine sends one beat a
+cycle whenever the west stream delivers 64 bytes of payload a cycle and the expander offers at least as many
+window bytes a cycle as the stream carries.
+
+With NFRAG = 4 the expander meets that for every chained entry with fragments of 16 bytes or more. We checked
+the group and split rules above for every length from 16 to 2,048 bytes, gaps of 0 to 63 bytes and every
+starting lane. The long-run rate is never below 64 window bytes a cycle. Two examples are 16-byte fragments
+(four a group, 64 bytes) and 129-byte contiguous fragments (128 + 1, then 127 + 2 and so on, 64.5 bytes a
+cycle). A sparse or overlapping entry gets one group for each fragment and one read for each fragment, so it
+runs at one fragment a cycle, which is the rate at which the stream delivers them.
+
+With 8-byte fragments a group of four operations carries 32 bytes, half a beat. That is 261 Gb/s at A0 and
+272 Gb/s at B0. One beat a cycle holds from ⌈64 / NFRAG⌉ bytes, so the short-fragment rate scales with
+NFRAG. With NFRAG = 3, 16-byte fragments would give three quarters of a beat (392 Gb/s at A0), and the goals
+follow NFRAG if the first synthesis chooses it.
+
+The goals sit less than 0.1% below the exact rates (522.4 and 261.2 Gb/s at 980 ps), so the workload and short
+runs measure over a window that excludes the pipeline fill and drain. Their sources are 64-byte aligned,
+because a 4 KiB boundary that falls inside a group cuts the group in two and costs one cycle a page (1.6%).
+
+Clocks, resets and modes
+========================
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 15 12 18 55
+
+   * - SDC clock
+     - port
+     - period
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 980 ps at A0, 940 ps at B0
+     - every unit except the APB registers
+   * - ``apb_clk``
+     - ``pclk``
+     - 10 ns
+     - ``apb_regs``, asynchronous to ``core_clk``
+
+``core_clk`` is timed at SS (0.63 V, 100 C) with 5% OCV, 25 ps of setup uncertainty and 8 ps of hold
+uncertainty. Hold is also timed at FF. In ``shift`` mode both clocks run at 10 ns from the tester, ``scan_en``
+is high and the scan ports have 20% of the period each way.
+
+Each clock domain has its own ``reset_sync``. The reset asserts asynchronously with its pin and releases on the
+second clock edge after the pin rises. Logic resets synchronously from the synchronizer output, because no
+ASAP7 scan flop has an asynchronous reset, and only control state is reset. No flop with a reset sits behind a
+clock gate that can be off during reset, so gates either serve data registers only or have the reset in their
+enable (as the table base registers do). The handshake outputs are forced low from the assertion of their
+domain's reset by a gate after the port register. That path carries a maximum delay with a written reason in
+the constraints. What a reset of each domain alone does at the ports is given in the interface document.
+
+Full scan uses sixteen chains. Chains 0 to 14 are on ``core_clk`` and chain 15 is on ``pclk``, so no chain mixes
+clocks. Every flop except the reset synchronizers becomes a scan flop. Each register group with an enable
+(window, rotator stages, accumulator, input register, tag store and APB registers) is gated by a
+``clock_gate`` on an ASAP7 ICG whose SE pin is ``scan_en``.
+
+Memories
+========
+
+.. list-table:: Macros
+   :header-rows: 1
+   :widths: 20 20 8 22 14 16
+
+   * - use
+     - kit macro
+     - count
+     - organisation
+     - size (um)
+     - planned power
+   * - interval cache banks
+     - ``fakeram_256x64``
+     - 8
+     - 256 × 64, single port
+     - 16.72 × 42.0
+     - 3 mW each
+   * - fragment queue
+     - ``fakeregfile_128x64``
+     - 4
+     - 128 × 64, 1R1W, two operations a word
+     - 8.36 × 33.6
+     - 2.5 mW each
+   * - input buffer
+     - ``fakeregfile_64x64``
+     - 8
+     - 64 × 64, 1R1W
+     - 8.36 × 28.0
+     - 2.5 mW each
+
+The twenty macros cover 8,614 um² (5,618 for the banks, 1,124 for the fragment queue and 1,873 for the input
+buffer) and draw 54 mW. Their Liberty is one typical view (218 ps clock to output, 50 ps setup and hold), so
+sign-off derates them by 10% and every figure that rests on them is an estimate. Their signal pins are all on
+the left edge on M4 and they block M1 to M4. The platform's register-file model has the wrong ports, so the
+project writes its own model of each macro.
+
+Cell and instance budget
+========================
+
+The rotators set the cell area. Each needs about 950 byte-wide two-input muxes (a 128-to-64 lane select and a
+64-lane rotate), or 7,600 bit muxes. ASAP7 has no MUX2, so each bit mux is an AOI22 of 0.0875 um², and four
+rotators take at least 2,650 um². The datapath registers are fixed by the pipeline: R1 (586 bits), the window
+(1,024), the X1 registers (4 × 512), the accumulator (4 × 512) and the east output stage (2 × 577). They come to
+6,860 flops before any control.
+
+.. list-table:: Budget by unit for NFRAG = 4 (estimates until the first synthesis)
+   :header-rows: 1
+   :widths: 46 14 18 22
+
+   * - unit
+     - flops
+     - other cells
+     - cell area (um²)
+   * - work queue
+     - 350
+     - 300
+     - 150
+   * - interval cache (tags, LRU, hold register, bank select)
+     - 800
+     - 2,000
+     - 470
+   * - run expander
+     - 500
+     - 3,000
+     - 450
+   * - read-request port
+     - 210
+     - 400
+     - 110
+   * - fragment queue control
+     - 40
+     - 300
+     - 40
+   * - input buffer (R1, window, checks)
+     - 1,650
+     - 2,600
+     - 830
+   * - rotators, four copies
+     - 2,130
+     - 31,000
+     - 3,470
+   * - group issue and read-ahead
+     - 350
+     - 1,000
+     - 220
+   * - merge, accumulator and output stage
+     - 3,270
+     - 5,800
+     - 1,700
+   * - APB registers and crossings
+     - 200
+     - 300
+     - 100
+   * - **synthesized logic**
+     - **9,500**
+     - **46,700**
+     - **7,540**
+   * - hold buffers at macro inputs
+     -
+     - 1,800
+     - 130
+   * - hold buffers for scan shift
+     -
+     - 2,200
+     - 150
+   * - clock tree
+     -
+     - 400
+     - 60
+   * - **placed total**
+     - **9,500**
+     - **51,100**
+     - **7,880**
+
+Flops are counted at 0.36 um² and other logic at about 0.09 um² a cell. The macro hold buffers follow from the
+macro input pins, about 1,740 of them, each needing roughly one buffer for the macros' 50 ps hold (55 ps
+derated). The placed total comes to about 60,600 instances at NFRAG = 4, against the target of about 50,000.
+One rotator with its X1 register, a quarter of the merge and the wider group logic are about 10,100 instances,
+so NFRAG = 3 comes to about 50,500 and NFRAG = 5 to about 70,700.
+
+NFRAG is 4 in the RTL as planned. The first synthesis sets it to the value whose count comes nearest 50,000,
+and this budget, the core size and the throughput goals are then corrected to the synthesized figures.
+
+Core size
+---------
+
+The outline is a rectangle 1.6 times as wide east to west as it is tall, at 47% starting utilization,
+counting cells and macros over the core. It is fixed at RTL freeze from the synthesized area. We hold
+240 × 150 um (36,000 um²) until then.
+
+.. list-table:: Core size against cell area
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - synthesized cell area
+     - core area at 47%
+     - width
+     - height
+   * - 7,500 um² (low estimate)
+     - 34,280 um²
+     - 234 um
+     - 146 um
+   * - 7,540 um² (budget above)
+     - 34,370 um²
+     - 235 um
+     - 147 um
+   * - 8,300 um² (what 240 × 150 holds)
+     - 36,000 um²
+     - 240 um
+     - 150 um
+   * - 8,800 um² (high estimate)
+     - 37,050 um²
+     - 243 um
+     - 152 um
+
+The macros take 24% of the core. The placement additions (hold buffers and tree, 340 um²) raise the final
+utilization by about one point.
+
+Floorplan
+=========
+
+.. list-table:: Regions (x from the west edge, y from the south edge)
+   :header-rows: 1
+   :widths: 20 30 14 36
+
+   * - region
+     - place
+     - area (um²)
+     - contents and planned density
+   * - cache banks
+     - x 0 to 89, y 0 to 42 and 108 to 150
+     - 7,480
+     - two mirrored pairs along each edge, macros 75% of the region, hold buffers in the channels
+   * - input buffer
+     - x 91 to 145, y 0 to 28 and 122 to 150
+     - 3,020
+     - two mirrored pairs along each edge, bytes 32 to 63 north and 0 to 31 south
+   * - fragment queue
+     - x 147 to 174, y 0 to 34 and 116 to 150
+     - 1,810
+     - one mirrored pair along each edge
+   * - control
+     - x 0 to 91, y 42 to 108
+     - 6,010
+     - R1 at its pins, work queue, tag store, expander and read-request stage, about 1,560 um² of cells
+       (26%)
+   * - crossbar
+     - x 91 to 174 between the macro rows, and x 174 to 240 at full height
+     - 17,210
+     - window on its west side, rotators, merge and accumulator, output stage at the east pins, APB at the
+       north edge, about 6,300 um² of cells (37%)
+
+The macros are not rotated, because R90 would make a cache bank 42 um wide. Each mirrored pair faces its signal
+pins into one vertical channel of at least 10 um between the two macros, which leaves rows for the hold
+buffers that the macro inputs need. The crossbar is byte-sliced north to south with lane 0 at the south, which
+matches the input buffer's byte split and the east pin order. Its low density is deliberate. The crossbar is
+wire-bound, and the room serves as whitespace for B0's sizing and buffers.
+
+Pins
+----
+
+Pins follow the data. West and east pins use the horizontal layers M4 and M6, north and south pins the
+vertical layers M5 and M7, at two tracks a pin (0.096 um on M4 and M5, 0.128 um on M6 and M7). The cache banks
+reach the west corners and block M1 to M4 there, so all west pins lie in the middle band. Between the banks the
+west edge is 66 um long, and about 57 um of it remains outside the macro halos.
+
+.. list-table:: Pin capacity by edge
+   :header-rows: 1
+   :widths: 10 30 18 14 10 18
+
+   * - edge
+     - interfaces, in order
+     - usable length
+     - capacity
+     - pins
+     - use
+   * - west
+     - ``wr_*``, ``rd_*``, ``rreq_*`` from north to south
+     - 57 um, M4 and M6
+     - 593 + 445
+     - 815
+     - 79%
+   * - east
+     - ``tx_*`` in lane order, each keep bit beside its byte
+     - 150 um, M4 and M6
+     - 1,562 + 1,171
+     - 579
+     - 21%
+   * - north
+     - APB with ``pclk`` and ``presetn``, above the crossbar
+     - 66 um, M5 and M7
+     - 687 + 515
+     - 83
+     - 7%
+   * - south
+     - ``clk`` at the centre, ``rst_n`` and scan east of x = 174 um
+     - 66 um, M5 and M7
+     - 687 + 515
+     - 35
+     - 3%
+
+The west edge is the tight one, at 79% of its two layers. North and south pins lie east of x = 174 um, where no
+macro blocks the low layers, except ``clk``.
+
+Clock tree
+----------
+
+``clk`` sits at the centre of the south edge (x = 120 um) on M7, because the south input-buffer macros block
+M1 to M4 there. The trunk runs north on M7 over those macros into the middle band and ends near the centre of
+the core, close to the boundary between control and crossbar. The west and east port registers, about 240 um
+apart, are then each about 120 um from the trunk, and the tree balances them against each other. Sign-off holds
+the registers on port paths within 30 ps of the mean clock arrival. The SRAM clock pins hang on the register
+tree. ``pclk`` enters on the north edge and drives a small tree of about 200 flops in the north-east corner.
+
+Power grid
+----------
+
+Signals use M1 to M7. M8 and M9 carry power only and are the block's supply pins, fed from the chip's grid
+above. The grid joins the M1 rails to straps on M5 to M7 and a mesh on M8 and M9, with a macro grid on M5 over
+each macro's M4 supply pins.
+
+The limit is 2% static drop per rail, which is 14 mV of the 0.7 V typical supply at which sign-off measures it.
+The macros alone draw 54 mW, half of it in each macro row (27 mW, about 39 mA in a strip 174 um long and at
+most 42 um deep), while the cells spread about 30 to 50 mW over the rest of the core. The macro rows therefore
+get straps at half the pitch of the standard-cell area.
+
+.. list-table:: Static drop budget for each rail
+   :header-rows: 1
+   :widths: 50 20
+
+   * - part of the path
+     - drop
+   * - M8 and M9 mesh from the supply pins
+     - 4 mV
+   * - M5 to M7 straps and the macro grid
+     - 5 mV
+   * - M1 rails and macro supply pins
+     - 5 mV
+   * - **total**
+     - **14 mV (2%)**
+
+The block takes its 2% from its own M9 pins. The chip's grid above adds its own drop, which chip integration
+must budget at its level. The figures rest on the planned macro power and the typical-only macro models, so
+they are estimates until the workload's activity is available.
+
+Timing budgets
+==============
+
+At SS an LVT AO22 takes 35 to 40 ps and a flop's clock to output about 75 ps. Take a setup time of about 30 ps
+and a 5% derate on the path. A path launched from a flop then has (T − 25 − 30) / 1.05 from its launch clock,
+which is 881 ps at A0 and 843 ps at B0. After a flop's clock to output about 770 ps remain at 940 ps for logic
+and wire. Paths launched from a macro use its derated clock to output of 240 ps instead.
+
+.. list-table:: Named paths at SS
+   :header-rows: 1
+   :widths: 42 22 12 12 12
+
+   * - path
+     - estimate
+     - total
+     - slack A0
+     - slack B0
+   * - expansion loop, 32-bit add and select
+     - 75 + 320 ps
+     - 395 ps
+     - 486 ps
+     - 448 ps
+   * - cache bank read through bank select to the entry register
+     - 240 + 180 ps
+     - 420 ps
+     - 461 ps
+     - 423 ps
+   * - input buffer read to the window
+     - 240 + 110 ps
+     - 350 ps
+     - 531 ps
+     - 493 ps
+   * - one rotator half, seven mux levels with select fan-out and wire
+     - 75 + 480 ps
+     - 555 ps
+     - 326 ps
+     - 288 ps
+
+Port paths meet their budgets through one register next to the pin. The internal time left at each port is
+the period less the outside delay, the uncertainty and setup (or clock to output), derated by 5%.
+
+.. list-table:: Ports at SS (inside time left, A0 and B0)
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - port path
+     - outside delay
+     - A0
+     - B0
+   * - ``wr_*`` inputs to their register
+     - 470 ps
+     - 433 ps
+     - 395 ps
+   * - ``rd_*`` inputs to R1
+     - 420 ps
+     - 481 ps
+     - 443 ps
+   * - ``rreq_ready`` to the two-entry stage (97 bits)
+     - 420 ps
+     - 481 ps
+     - 443 ps
+   * - ``tx_tready`` to the two-entry stage (577 bits)
+     - 380 ps
+     - 519 ps
+     - 481 ps
+   * - ``rreq_*`` register to pin, after clock to output
+     - 420 ps
+     - 435 ps
+     - 396 ps
+   * - ``tx_*`` register to pin, after clock to output
+     - 380 ps
+     - 473 ps
+     - 435 ps
+   * - ``wr_ready`` register through the reset gate to pin
+     - 470 ps
+     - 387 ps
+     - 349 ps
+
+The ready inputs are the only port inputs with fan-out. ``tx_tready`` drives the load enables of 577 bits in
+two entries, which takes a buffer tree of about four levels (about 200 ps with the mux and wire), so it keeps
+more than half its time at B0. APB has 4 ns each way at 10 ns and is not critical.
+
+The rotators are the critical group. Every crossbar endpoint has the same depth, so their slacks form a wall,
+and a 4% raise of the clock moves all of them together. LVT is the main flavour for flops, clock buffers and
+logic. SLVT goes only where slack needs it, at most 32% of cells, and A0 keeps it under 25% so that B0 has room.
+
+B0 plan
+=======
+
+B0 runs at 940 ps on the frozen A0 database. The RTL, the macro placement, the clock tree and the power grid
+stay as they are. Across all rounds the ECO may resize cells, swap Vt, add buffers or move cells, touching at
+most 4% of instances. That is about 2,420 instances at the budget's 60,600, or about 2,020 if NFRAG = 3. The ECO
+netlist is proved equivalent to the frozen netlist and signed off again at 940 ps.
+
+About 5,100 endpoints (the window, the X1 registers and the accumulator) share the crossbar's depth. Were they
+within 40 ps of zero slack at A0, fixing them one by one would need more changes than the ECO may make. A0
+therefore keeps headroom for B0 in four ways:
+
+* placed timing is also read at 940 ps from the first trial, and the A0 repair margin is set from that slack
+  histogram, so that the crossbar already meets 940 ps where it can,
+* SLVT stays under 25% of cells at A0,
+* the crossbar region keeps its whitespace (37% density) for sizing and buffers,
+* the select nets of the rotators, which each fan out to many endpoints, are the first candidates, because
+  one change there moves many endpoints at once.
+
+The rounds swap Vt, resize, buffer and move cells with minimal displacement on the routed A0 database, then
+route incrementally. The means are those of *TPL-Aware Displacement-driven Detailed Placement Refinement with
+Coloring Constraints* (section 4) for moves with minimal displacement, *A Framework for Block-Based Timing
+Sensitivity Analysis* (section 3) for ranking endpoints across the wall, and *SPFD-Based Effective
+One-to-Many Rewiring for Delay Reduction of LUT-based FPGA Circuits* (section 4) for rewiring that keeps the
+function. Each round records the touched-instance count against the 4% limit.
+
+Verification
+============
+
+The specification and a Python reference model come first. The self-checking testbench is written from the
+specification, separately from the RTL. Its host memory model returns each class in order with random latency,
+interleaves the classes at response boundaries and applies back-pressure on the east port.
+
+.. list-table:: Bench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - run
+     - content
+   * - workload
+     - contiguous 16-byte fragments with ``tx_tready`` high, prints ``FIGURE gbps``
+   * - short
+     - contiguous 8-byte fragments, prints ``FIGURE gbps_short``
+   * - latency
+     - contiguous data and 8-byte fragments at a large stride, prints ``FIGURE latency_cycles``
+   * - random
+     - random lists with back-pressure on both ready inputs, two seeds
+   * - directed
+     - the review cases (columns, overlaps, splits at high lanes, 129-byte contiguous fragments at full rate)
+   * - cache
+     - more than 32 handles, a paused refill, refills during entries of repeat 1
+   * - errors
+     - each error class, the all-zero list
+   * - core_reset
+     - a core reset in mid-traffic and an access in the first cycle after it
+   * - apb_reset
+     - an APB reset in mid-traffic and an access in the first cycle after it
+   * - control
+     - enable, disable, flush and a table base change
+   * - pages
+     - 4 KiB crossings, a host stall inside a response, 128 outstanding reads
+
+The locked goals read the FIGURE lines and are written for NFRAG = 4. They follow NFRAG if the first synthesis
+sets another value.

@@ -1,0 +1,54 @@
+# Gather datatype engine
+
+The gather datatype engine of a 400G HPC NIC turns a send work request into host reads and packed 64-byte output
+beats. The driver compiles each noncontiguous datatype into a list of 64-bit interval entries (offset, length,
+repeat, stride). The engine walks the list, issues host reads and packs the fragments, four per beat, into an
+AXI4-Stream packet. It is implemented in ASAP7 on OpenROAD-flow-scripts at 980 ps for stepping A0, to be raised to
+940 ps for stepping B0 by timing ECO rounds on the frozen database.
+
+No layout exists yet, so there is no layout picture.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| core clock, A0 | 980 ps at SS, 0.63 V, 100 C, 5% OCV | not run | none |
+| core clock, B0 | 940 ps after ECO | not run | none |
+| throughput, 16-byte fragments | 522 Gb/s at 980 ps | not run | none |
+| throughput, 8-byte fragments | 261 Gb/s at 980 ps | not run | none |
+| latency, read data to output | 10 core cycles | not run | none |
+| SLVT share | 32% of cells | not run | none |
+| static IR drop | 2% per rail | not run | none |
+| placed instances | about 50,000 | not run | none |
+
+## Status
+
+Not signed off. The RTL is incomplete: `run_expander` and the top module `gather_engine` are not written, and no
+unit has been simulated yet. Work queue, interval cache, read-request port, input buffer, fragment queue, crossbar,
+byte rotator, byte merge, APB registers and the wrappers are written. The testbench, the Python reference model and
+its generated vectors are in. Constraints and flow scripts are drafts that no tool has read end to end. The open
+items stand in `signoff/pending`.
+
+## Layout of the repository
+
+| path | contents |
+|---|---|
+| rtl/ | the design, one module per file |
+| macros/ | own behavioural models of the three SRAM macros |
+| sim/ | simulation model of the kit's clock-gate cell for the project's own runs |
+| tb/, model/, tests/cases/ | testbench, reference model, vectors written by `model/make_cases.py` |
+| constraints/ | SDC by mode (`func`, `shift`) |
+| flow/, Makefile | OpenROAD-flow-scripts configuration and hooks |
+| signoff/ | sign-off configuration, locked limits and open items |
+
+## Tools
+
+The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with the ASAP7 platform,
+Yosys, Verilator and Python 3.
+
+## Test command
+
+    make ci
+
+This checks that the vectors equal the model's output and runs `signoff run signoff/gather_engine.toml --only
+lock,design,bench`.
