@@ -260,8 +260,8 @@ With NFRAG = 4 the expander meets that for every chained entry with fragments of
 the group and split rules above for every length from 16 to 2,048 bytes, gaps of 0 to 63 bytes and every
 starting lane. The long-run rate is never below 64 window bytes a cycle. Two examples are 16-byte fragments
 (four a group, 64 bytes) and 129-byte contiguous fragments (128 + 1, then 127 + 2 and so on, 64.5 bytes a
-cycle). A sparse or overlapping entry gets one group for each fragment and one read for each fragment, so it
-runs at one fragment a cycle, which is the rate at which the stream delivers them.
+cycle). A sparse or overlapping entry gets one group and at least one read for each fragment. The expander then
+offers one fragment a cycle, and the stream, which starts every read on a new beat, delivers no more.
 
 With 8-byte fragments a group of four operations carries 32 bytes, half a beat. That is 261 Gb/s at A0 and
 272 Gb/s at B0. One beat a cycle holds from ⌈64 / NFRAG⌉ bytes, so the short-fragment rate scales with
@@ -705,7 +705,7 @@ The rounds swap Vt, resize, buffer and move cells with minimal displacement on t
 route incrementally. The means are those of *TPL-Aware Displacement-driven Detailed Placement Refinement with
 Coloring Constraints* (section 4) for moves with minimal displacement, *A Framework for Block-Based Timing
 Sensitivity Analysis* (section 3) for ranking endpoints across the wall, and *SPFD-Based Effective
-One-to-Many Rewiring for Delay Reduction of LUT-based FPGA Circuits* (section 4) for rewiring that keeps the
+One-to-Many Rewiring (OMR) for Delay Reduction of LUT-based FPGA Circuits* (section 4) for rewiring that keeps the
 function. Each round records the touched-instance count against the 4% limit.
 
 Verification
