@@ -256,9 +256,9 @@ One beat a cycle is 512 bits every 0.98 ns, or 522 Gb/s at A0, and 545 Gb/s at B
 cycle whenever the west stream delivers 64 bytes of payload a cycle and the expander offers at least as many
 window bytes a cycle as the stream carries.
 
-With NFRAG = 4 the expander meets that for every chained entry with fragments of 16 bytes or more. We checked
-the group and split rules above for every length from 16 to 2,048 bytes, gaps of 0 to 63 bytes and every
-starting lane. The long-run rate is never below 64 window bytes a cycle. Two examples are 16-byte fragments
+With NFRAG = 4 the expander meets that for every chained entry with fragments of 16 bytes or more. Worked
+through every length from 16 to 2,048 bytes, gaps of 0 to 63 bytes and every starting lane, the group and split
+rules above never give a long-run rate below 64 window bytes a cycle. Two examples are 16-byte fragments
 (four a group, 64 bytes) and 129-byte contiguous fragments (128 + 1, then 127 + 2 and so on, 64.5 bytes a
 cycle). A sparse or overlapping entry gets one group and at least one read for each fragment. The expander then
 offers one fragment a cycle, and the stream, which starts every read on a new beat, delivers no more.
