@@ -206,7 +206,8 @@ module input_buffer (
 
   // tag and keep checks
   assign keep_starts = input_keep & ~{input_keep[62:0], 1'b0};
-  assign keep_bad = ~$onehot(keep_starts)
+  assign keep_bad = (keep_starts == 64'd0)
+                  | ((keep_starts & (keep_starts - 64'd1)) != 64'd0)
                   | (in_response & ~input_keep[0])
                   | (~input_last & ~input_keep[63])
                   | (input_tid[7] & ~&input_keep);
