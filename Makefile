@@ -69,7 +69,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 	@touch $@
 
 # Clock tree, routing and the final database
-CTS_INPUTS := $(STAMPS)/place.key flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl
+CTS_INPUTS := $(STAMPS)/place.key flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
+	flow/cts_scan_split.tcl
 ROUTE_INPUTS := $(STAMPS)/cts.key flow/config.mk
 FINISH_INPUTS := $(STAMPS)/route.key flow/config.mk flow/final_layers.tcl
 BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints/func.sdc

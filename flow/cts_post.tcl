@@ -42,11 +42,26 @@ foreach iterm $::sram_clock_pins {
 }
 puts "cts_post: [llength $::sram_clock_pins] SRAM clock pins joined the register tree"
 
-# Propagated clocks and repair at both corners
+# Propagated clocks
+# Parasitics come first, so that the port budgets count from the mean arrival with wires.
 set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
 estimate_parasitics -placement
+source $::env(PROJECT_SDC)
+
+# Branches balanced, then the port budgets read again from the new mean
+source $::env(PROJECT_ROOT)/flow/cts_balance.tcl
+estimate_parasitics -placement
+source $::env(PROJECT_SDC)
+write_db $::env(RESULTS_DIR)/4_0_tree.odb
+
+# Repair at both corners
+# The HB delay cells are freed for hold repair alone, since each takes the place of several
+# buffers on the port and scan paths.
+source $::env(PROJECT_ROOT)/flow/cts_scan_split.tcl
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_connect
 estimate_parasitics -placement

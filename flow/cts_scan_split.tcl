@@ -1,0 +1,22 @@
+# Scan input split
+# A chain link from a free register to a gated one, or across leaf buffers, misses hold by up
+# to 35 ps at the fast corner, because the 5% clock derate falls on the uncommon part of two
+# 300 ps branches. Where the scan input shares its net with functional loads whose setup is
+# tight, hold repair will not pad the net, so each such scan input gets a buffer of its own
+# first, which repair can then lengthen.
+set split_buffer [lindex [get_lib_cells HB1xp67_ASAP7_75t_L] 0]
+set split 0
+foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= 0} {
+        continue
+    }
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] <= 2} {
+        continue
+    }
+    incr split
+    insert_buffer -buffer_cell $split_buffer -load_pins $pin \
+        -buffer_name scan_split_$split -net_name scan_split_net_$split
+}
+puts "cts_scan_split: $split scan inputs given a buffer of their own"
