@@ -1,0 +1,43 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are at the slow corner (SS) at 980 ps
+unless the column says otherwise. Placed and clock-tree figures use placement parasitics, and the SRAM figures
+rest on the typical-only macro models with a 10% derate, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS (FF)
+     - overflow
+     - DRC
+     - cells and macros area
+   * - :doc:`01 <01_rtl_bench>`
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`02 <02_synthesis_placement>`
+     - detailed placement
+     - -22.6 ps
+     - -0.06 ns
+     - not timed (ideal clocks)
+     - none (estimate)
+     - not run
+     - 22,428 um2
+   * - :doc:`03 <03_clock_tree>`
+     - clock tree, stopped in hold repair
+     - +0.3 ps
+     - 0
+     - -39.7 ps, TNS -4.0 ns
+     - not run
+     - not run
+     - not written
