@@ -136,6 +136,14 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED) | tee $(REPORTS)/check_floorplan.txt
 
+# Targets that the sign-off command does not measure
+# It starts no stage of the flow, so a database that is not built yet fails the check.
+.PHONY: targets
+targets:
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_targets.py --final $(RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb \
+		| tee $(REPORTS)/targets.txt
+
 # Flow through placement, then its checks, all of which run and any of which fails the target
 ci-flow:
 	@start=$$(date +%s); status=0; \
