@@ -168,6 +168,35 @@ picture: place
 	cd /tmp && PICTURE_ODB=$(PLACED) PICTURE_FILE=$(REPORTS)/placement.png QT_QPA_PLATFORM=offscreen \
 		XDG_RUNTIME_DIR=/tmp/runtime-$$USER openroad -no_init -exit $(CURDIR)/scripts/layout_picture.tcl
 
+# Whole sign-off
+# Rebuilds every stage to the GDS when its inputs changed, then runs the command and the
+# project's own scripts on the routed design. All of them run, and any failure fails the target.
+FINAL := $(RESULTS)/6_final
+LOGIC_LIBS := $(filter-out %fakeram_256x64.lib %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBS))
+
+.PHONY: signoff scan-shift fourstate-final clock-report
+signoff: finish
+	@status=0; \
+	signoff run signoff/gather_engine.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory targets || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory fourstate-final || status=1; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	echo "signoff: status $$status"; exit $$status
+
+scan-shift:
+	python3 scripts/scan_shift_sim.py $(FINAL).v --chains $(REPORTS)/scan_chains.txt --work build/dft_sim_final \
+		| tee $(REPORTS)/scan_shift.txt
+
+fourstate-final:
+	python3 scripts/fourstate_sim.py --netlist $(FINAL).v --liberty $(LOGIC_LIBS) --out build/fourstate_final \
+		| tee $(REPORTS)/fourstate_final.txt
+
+clock-report:
+	python3 scripts/clock_report.py $(FINAL).odb --spef $(FLOW)/results/asap7/gather_engine/base/6_final.spef \
+		$(FLOW)/results/asap7/gather_engine/base/6_final.spef --work build/clock_report \
+		| tee $(REPORTS)/clock_report.txt
+
 # Checks on every landing
 .PHONY: ci cases
 cases:
