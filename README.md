@@ -16,20 +16,27 @@ fragment queue in rows along the north and south edges, control in the west band
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock, A0 | 980 ps at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: WNS -22.6 ps, TNS -0.06 ns | 02 |
-| core clock, A0, after the clock tree | setup and hold met | setup WNS +0.3 ps after repair; hold -39.7 ps, TNS -4.0 ns, not converging | 03 |
-| core clock, B0 | 940 ps after ECO | placed, ideal clocks: WNS -62.7 ps, TNS -1.88 ns | 02 |
+| core clock, A0, after the clock tree | setup and hold met | setup WNS +0.3 ps at SS; hold +11.0 ps at SS, +9.5 ps at FF (placement parasitics) | 04 |
+| core clock, B0 | 940 ps after ECO | after the clock tree: WNS -39.7 ps, TNS -7.8 ns at SS | 04 |
 | throughput, 16-byte fragments | 522 Gb/s at 980 ps | 522.4 Gb/s (RTL) | 01 |
 | throughput, 8-byte fragments | 261 Gb/s at 980 ps | 261.2 Gb/s (RTL) | 01 |
 | throughput, 129-byte contiguous fragments | one beat a cycle | 120 beats in 122 cycles (RTL) | 01 |
 | latency, read data to output | 10 core cycles | 5 cycles (RTL) | 01 |
 | mutants caught | 85% | 83.3% (25 of 30), open | CI |
+| clock insertion and spread, core_clk | none stated | 230 to 373 ps at SS, spread 142 ps | 04 |
 | line and branch coverage | 90% | 99.8% and 99.7% | CI |
-| placed instances | about 50,000 | 100,934 cells and 20 macros, open | 02 |
-| starting utilization | 47% | 48.9% after placement | 02 |
-| SLVT share | 32% of cells | not measured | none |
+| placed instances | about 50,000 | 110,889 cells and 20 macros after the clock tree, open | 04 |
+| starting utilization | 47% | 47.3% at the floorplan | 02 |
+| SLVT share | 32% of cells | 0.2% after the clock tree | 04 |
 | static IR drop | 2% per rail | not run | none |
 
-Runs are recorded in `runs/`. Open items stand in `signoff/pending`.
+Runs are recorded in `runs/` (table in `runs/index.rst`). Open items stand in `signoff/pending`.
+
+## RTL freeze
+
+The RTL is frozen at commit 4e35bdd (the range-end multiply in 4-bit slices), the last change that a placed
+timing report called for. From here on an RTL change needs a reason from a report, a review or a failing test.
+Coverage runs in CI from the freeze on.
 
 ## Status
 
