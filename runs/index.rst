@@ -2,6 +2,8 @@
 Runs
 ====
 
+The RTL is frozen at commit 4e35bdd. Every run from 04 on is made on that RTL.
+
 Each run that decided something has a record in this folder. Figures are at the slow corner (SS) at 980 ps
 unless the column says otherwise. Placed and clock-tree figures use placement parasitics, and the SRAM figures
 rest on the typical-only macro models with a 10% derate, so they are estimates.
@@ -41,3 +43,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - not run
      - not run
      - not written
+   * - :doc:`04 <04_clock_tree_balance>`
+     - clock tree
+     - +0.3 ps
+     - 0
+     - +9.5 ps
+     - not run
+     - not run
+     - 110,889 cells
