@@ -7,6 +7,54 @@ vectors in ``tests/cases/`` come from the reference model through ``model/make_c
 they equal what the model writes. Twelve runs cover the cases listed in the specification, and all pass on the
 RTL. They take about one second together in Verilator, plus the build.
 
+Host latency
+============
+
+The bench's host answers each read after a random latency, which we count from the edge that transfers the
+request to the first edge that can take the response's first beat. One cycle is the shortest that the interface
+allows, with the first beat valid in the cycle after the request. The random run with seed 2 and a second pass
+of the directed run use a fast host, which answers three reads in four after one cycle and the rest at random
+over its range. The expander runs far ahead of the data, so a read finds the host idle mostly when the engine
+was idle before it. In these two parts some work requests therefore wait for an idle engine, one in three at
+random in the random run and every one in the directed pass, which repeats the directed lists from the cache.
+The bench counts the reads that are answered in the cycle after their request and fails a fast part that has
+none.
+
+.. list-table:: Host latency of each run
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - latency (cycles)
+     - reads answered after one cycle
+   * - workload, short
+     - 13
+     - 0
+   * - latency
+     - 21, and 14 idle cycles before every beat
+     - 0
+   * - random, seed 1
+     - 5 to 61
+     - 0
+   * - random, seed 2
+     - 1 to 61, three reads in four at 1
+     - 8 of 87
+   * - directed, first pass
+     - 9 to 31
+     - 0
+   * - directed, second pass
+     - 1 to 31, three reads in four at 1
+     - 22 of 85
+   * - cache
+     - 9 to 41
+     - 0
+   * - pages
+     - 7 to 31
+     - 0
+   * - errors, core_reset, apb_reset, control
+     - 7 to 25
+     - 0
+
 Results
 =======
 

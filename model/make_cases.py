@@ -201,6 +201,11 @@ def directed():
     for index, entries in enumerate(lists):
         case.set_list(10 + index, entries)
         case.request(payload(index), 10 + index)
+
+    # the same lists again, from the cache, while the bench answers reads quickly
+    case.parameters[0] = len(case.requests)
+    for index in range(len(lists)):
+        case.request(payload(len(lists) + index), 10 + index)
     return case
 
 

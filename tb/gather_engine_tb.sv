@@ -166,8 +166,11 @@ module gather_engine_tb;
   int rreq_ready_percent = 100;
   bit rreq_ready_bursts = 1'b0;
   int tx_ready_percent = 100;
-  int latency_min = 12;
-  int latency_max = 12;
+
+  // a read's latency counts from its request's transfer to the first edge that can take its first beat
+  int latency_min = 13;
+  int latency_max = 13;
+  int quick_percent = 0;
   int beat_stall_percent = 0;
   int beat_gap = 0;
   int page_stall = 0;
@@ -211,6 +214,7 @@ module gather_engine_tb;
     int length;
     logic [7:0] tag;
     int read_index;
+    longint unsigned taken_cycle;
     longint unsigned ready_cycle;
   } host_read_t;
 
@@ -230,6 +234,7 @@ module gather_engine_tb;
   longint unsigned refill_resume = 0;
   logic [95:0] held_request;
   bit request_held = 1'b0;
+  int next_cycle_answers = 0;
   int packets_done = 0;
   longint unsigned last_activity = 0;
 
@@ -361,6 +366,17 @@ module gather_engine_tb;
     return 1'b0;
   endfunction
 
+  // a fast host answers three reads in four in the cycle after the request
+  task automatic use_fast_host();
+    latency_min = 1;
+    quick_percent = 75;
+  endtask
+
+  function automatic int draw_latency();
+    if (quick_percent > 0 && $urandom_range(99) < quick_percent) return latency_min;
+    return int'($urandom_range(latency_max, latency_min));
+  endfunction
+
   task automatic check_payload_read(input logic [95:0] request);
     host_read_t read;
     int expected;
@@ -388,7 +404,8 @@ module gather_engine_tb;
       gate_opened = cycle + 800;
     end
 
-    read.ready_cycle = cycle + longint'($urandom_range(latency_max, latency_min));
+    read.taken_cycle = cycle;
+    read.ready_cycle = cycle + longint'(draw_latency()) - 1;
     if (read.ready_cycle < last_payload_ready) read.ready_cycle = last_payload_ready;
     last_payload_ready = read.ready_cycle;
     payload_queue.push_back(read);
@@ -417,7 +434,8 @@ module gather_engine_tb;
     check_refill_slot(handle, int'(read.tag[4:0]));
 
     read.read_index = handle;
-    read.ready_cycle = cycle + longint'($urandom_range(latency_max, latency_min));
+    read.taken_cycle = cycle;
+    read.ready_cycle = cycle + longint'(draw_latency()) - 1;
     if (read.ready_cycle < last_refill_ready) read.ready_cycle = last_refill_ready;
     last_refill_ready = read.ready_cycle;
     refill_queue.push_back(read);
@@ -431,7 +449,7 @@ module gather_engine_tb;
     end
   endtask
 
-  always @(posedge clk) begin
+  task automatic take_request();
     if (!rst_n) begin
       request_held = 1'b0;
     end else begin
@@ -452,7 +470,7 @@ module gather_engine_tb;
     // long stalls make a lookup wait for the refill request before it
     if (rreq_ready_bursts && cycle % 48 < 14) rreq_ready <= 1'b0;
     else rreq_ready <= $urandom_range(99) < rreq_ready_percent;
-  end
+  endtask
 
   // read data
   bit responding = 1'b0;
@@ -503,7 +521,7 @@ module gather_engine_tb;
     rd_tvalid <= 1'b1;
   endtask
 
-  always @(posedge clk) begin
+  task automatic drive_read_data();
     if (!rst_n) begin
       payload_queue.delete();
       refill_queue.delete();
@@ -521,6 +539,7 @@ module gather_engine_tb;
     end else begin
       if (rd_tvalid && rd_tready && responding) begin
         last_activity = cycle;
+        if (response_beat == 0 && cycle == response.taken_cycle + 1) next_cycle_answers++;
         if (!responding_refill) arrival[longint'(response.read_index) * 128 + longint'(response_beat)] = cycle;
         response_beat++;
         if (beat_gap > 0) stall_left = beat_gap;
@@ -571,6 +590,12 @@ module gather_engine_tb;
         end
       end
     end
+  endtask
+
+  // a request is taken before data is driven in the same edge, so its read can be answered in the next cycle
+  always @(posedge clk) begin
+    take_request();
+    drive_read_data();
   end
 
   // output scoreboard
@@ -1069,6 +1094,27 @@ module gather_engine_tb;
     run_requests(parameter_2, request_count);
   endtask
 
+  task automatic run_directed();
+    enable_engine(table_base_a);
+    feed(parameter_0);
+    wait_packets(parameter_0);
+
+    // Each list again with a fast host, one work request at a time. The expander runs far ahead of the data, so
+    // a read finds the host idle mostly when the engine was idle before it.
+    use_fast_host();
+    for (int request = parameter_0; request < request_count; request++) run_requests(request, request + 1);
+  endtask
+
+  task automatic run_random();
+    enable_engine(table_base_a);
+    for (int request = 1; request <= request_count; request++) begin
+      // with a fast host, one work request in three waits for an idle engine
+      if (quick_percent > 0 && $urandom_range(2) == 0) wait_packets(request - 1);
+      feed(request);
+    end
+    wait_packets(request_count);
+  endtask
+
   task automatic run_default();
     enable_engine(table_base_a);
     feed(request_count);
@@ -1089,45 +1135,46 @@ module gather_engine_tb;
       "workload", "short": begin
       end
       "latency": begin
-        latency_min = 20;
-        latency_max = 20;
+        latency_min = 21;
+        latency_max = 21;
         beat_gap = 14;
       end
       "random": begin
         rreq_ready_percent = 80;
         tx_ready_percent = 70;
-        latency_min = 4;
-        latency_max = 60;
+        latency_min = 5;
+        latency_max = 61;
         beat_stall_percent = 15;
         request_gap_percent = 30;
+        if (seed == 2) use_fast_host();
       end
       "directed": begin
         rreq_ready_percent = 60;
         tx_ready_percent = 85;
-        latency_min = 8;
-        latency_max = 30;
+        latency_min = 9;
+        latency_max = 31;
         beat_stall_percent = 5;
         hold_at_last = 1'b1;
       end
       "cache": begin
         rreq_ready_percent = 60;
         rreq_ready_bursts = 1'b1;
-        latency_min = 8;
-        latency_max = 40;
+        latency_min = 9;
+        latency_max = 41;
         tx_ready_percent = 90;
         refill_pause_at = parameter_0;
         refill_pause_cycles = 400;
       end
       "pages": begin
-        latency_min = 6;
-        latency_max = 30;
+        latency_min = 7;
+        latency_max = 31;
         beat_stall_percent = 20;
         page_stall = 24;
         gate_at_read = first_read_of(parameter_0);
       end
       default: begin
-        latency_min = 6;
-        latency_max = 24;
+        latency_min = 7;
+        latency_max = 25;
         tx_ready_percent = 90;
         beat_stall_percent = 5;
       end
@@ -1155,6 +1202,8 @@ module gather_engine_tb;
       "apb_reset": run_apb_reset();
       "control": run_control();
       "cache": run_cache();
+      "directed": run_directed();
+      "random": run_random();
       default: run_default();
     endcase
 
@@ -1164,6 +1213,10 @@ module gather_engine_tb;
       if (payload_outstanding_max < 100) fail("the outstanding-read limit was not reached");
     end
     if (test_name == "cache" && refill_count <= 40) fail($sformatf("only %0d refills for 41 lists", refill_count));
+    if (quick_percent > 0) begin
+      $display("%0d reads answered in the cycle after their request", next_cycle_answers);
+      if (next_cycle_answers == 0) fail("the fast host answered no read in the cycle after its request");
+    end
     expect_idle();
     if (test_name != "errors") apb_expect(ERROR, 32'hF, 32'h0);
 
