@@ -75,10 +75,16 @@ ROUTE_INPUTS := $(STAMPS)/cts.key flow/config.mk
 FINISH_INPUTS := $(STAMPS)/route.key flow/config.mk flow/final_layers.tcl
 BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints/func.sdc
 
+# The kit's technology LEF has no antenna rules, so repair after global routing has nothing to
+# mend, and its check on the estimated wires ran for over 20 minutes without ending. The check
+# after detailed routing stays. Set here rather than in the configuration, whose content keys
+# every stage.
+ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR=1
+
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 	$(call stage_key,$(CTS_INPUTS),$(DONT_USE))
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
-	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE))
+	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE) $(ROUTE_SETTINGS))
 $(STAMPS)/finish.key: $(STAMPS)/route.key FORCE
 	$(call stage_key,$(FINISH_INPUTS),$(DONT_USE))
 
@@ -97,7 +103,7 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 $(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	@rm -f $@ $(STAMPS)/route.done
 	$(BACKEND) clean_route
-	$(BACKEND) do-5_1_grt
+	$(BACKEND) $(ROUTE_SETTINGS) do-5_1_grt
 	@touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/grt.done
