@@ -72,7 +72,8 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 CTS_INPUTS := $(STAMPS)/place.key flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
 	flow/cts_scan_split.tcl
 ROUTE_INPUTS := $(STAMPS)/cts.key flow/config.mk
-FINISH_INPUTS := $(STAMPS)/route.key flow/config.mk flow/final_layers.tcl
+DETAIL_INPUTS := $(STAMPS)/route.key flow/detail_route_post.tcl
+FINISH_INPUTS := $(STAMPS)/detail.key flow/config.mk flow/final_layers.tcl
 BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints/func.sdc
 
 # The kit's technology LEF has no antenna rules, so repair after global routing has nothing to
@@ -80,12 +81,15 @@ BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints
 # after detailed routing stays. Set here rather than in the configuration, whose content keys
 # every stage.
 ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR=1
+DETAIL_SETTINGS := SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_post.tcl
 
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 	$(call stage_key,$(CTS_INPUTS),$(DONT_USE))
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE) $(ROUTE_SETTINGS))
-$(STAMPS)/finish.key: $(STAMPS)/route.key FORCE
+$(STAMPS)/detail.key: $(STAMPS)/route.key FORCE
+	$(call stage_key,$(DETAIL_INPUTS),$(DETAIL_SETTINGS))
+$(STAMPS)/finish.key: $(STAMPS)/detail.key FORCE
 	$(call stage_key,$(FINISH_INPUTS),$(DONT_USE))
 
 .PHONY: cts grt route finish
@@ -106,9 +110,9 @@ $(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done
 	$(BACKEND) $(ROUTE_SETTINGS) do-5_1_grt
 	@touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/grt.done
+$(STAMPS)/route.done: $(STAMPS)/detail.key $(STAMPS)/grt.done
 	@rm -f $@
-	$(BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BACKEND) $(DETAIL_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.key $(STAMPS)/route.done
