@@ -58,7 +58,7 @@ none.
 Results
 =======
 
-.. list-table:: RTL verification figures (run 01 and the CI run of the commit that adds this page)
+.. list-table:: RTL verification figures (sign-off bench and coverage on the frozen RTL, fast-host bench)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -72,11 +72,11 @@ Results
      - pass
    * - line coverage
      - 90%
-     - 99.8% (877 of 879)
+     - 99.8% (892 of 894)
      - pass
    * - branch coverage
      - 90%
-     - 99.7% (354 of 355)
+     - 99.7% (364 of 365)
      - pass
    * - mutants caught
      - 85%
@@ -100,8 +100,9 @@ Surviving mutants
 
 Five mutants survive. The first four below were worked through by hand and change nothing at the ports, but
 the sign-off command could not prove them equivalent, so they stay listed. The fifth came with the registered
-next advance of the fragment queue. It changes no data at the ports, and at most the timing of one group in a
-corner that no run reaches.
+next advance of the fragment queue. It changes no data at the ports, and at most the timing of one group when the
+host answers in the cycle after a request. The fast-host parts of two runs reach such answers, and the mutant
+still survives there, because the bench checks the data of every beat but not the cycle in which it leaves.
 
 Before that change the score was 86.7% (26 of 30), with the other four surviving.
 
