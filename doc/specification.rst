@@ -630,6 +630,14 @@ apart, are then each about 135 um from the trunk, and the tree balances them aga
 the registers on port paths within 30 ps of the mean clock arrival. The SRAM clock pins hang on the register
 tree. ``pclk`` enters on the north edge and drives a small tree of about 200 flops in the north-east corner.
 
+The tree builder balances each clock gate's clock pin, not the registers below it, against the free registers,
+so a gated branch reaches its registers 11 to 47 ps later at SS (run 04). We therefore add buffers after the
+tree ahead of every early branch, at the root of the free register tree and at the clock pin of each early gate,
+until the branch means lie within about 25 ps. The cross-branch scan links still miss hold by up to 35 ps at
+FF, because the 5% clock derate falls on the uncommon part of two 300 ps branches. Each failing scan input that
+shares its net with functional loads gets a delay cell of its own before hold repair, about 1,700 in all. With
+the macro and port hold cells this comes to about 7,400 delay cells, against the 4,000 of the instance budget.
+
 Power grid
 ----------
 
