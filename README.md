@@ -55,6 +55,10 @@ the full sign-off have not been run yet.
 | `make cts`, `grt`, `route`, `finish` | clock tree, global route, detailed route, fill and GDS |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
 | `make timing`, `congestion`, `picture` | placed timing at 980 and 940 ps, a global-route estimate, the layout picture |
+| `make signoff` | every stage to the GDS, then `signoff run` and the own scripts below on the routed design |
+| `make targets` | placed instances, starting utilization and SLVT share (`scripts/check_targets.py`) |
+| `make scan-shift`, `fourstate-final` | scan shift through every chain and the four-state simulation, on the routed netlist |
+| `make clock-report` | insertion delay and skew over every register and macro clock pin at SS and FF |
 
 The flow uses cores 0 to 7 with eight threads. `build/` is a link to `/var/cache/gather_engine/build`, which the
 Makefile creates when it is missing.
