@@ -51,3 +51,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - not run
      - not run
      - 110,889 cells
+   * - :doc:`05 <05_routing>`
+     - global route; detailed route stopped
+     - +0.1 ps (global route)
+     - 0
+     - +10.0 ps (global route)
+     - none
+     - 50,628 (first iteration)
+     - not read
