@@ -4,6 +4,9 @@ Run 05: global and first detailed routing
 
 Commands: ``make finish`` on the clock-tree database of run 04, eight threads on cores 0 to 7.
 
+.. image:: 05/global_route.png
+   :alt: layout after global routing
+
 Global routing
 --------------
 
