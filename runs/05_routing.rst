@@ -36,6 +36,24 @@ buffers, and hold repair added 285 hold buffers:
    [INFO RSZ-0046] Found 621 endpoints with hold violations.
        final | ... |  10.007 |   0.000 | buffer/window_high[324]$_DFF_P_/SI
 
+After repair, ``scripts/report_stage.tcl`` reads the database with placement parasitics at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - setup WNS, TNS at SS
+     - setup WNS at FF
+     - hold WNS at SS and FF
+   * - 980 ps
+     - +2.9 ps, 0
+     - +246.2 ps
+     - +11.0 ps and +9.6 ps
+   * - 940 ps (B0 headroom)
+     - -37.1 ps, -4.4 ns
+     - +206.2 ps
+     - +11.0 ps and +9.6 ps
+
 The first attempt stopped in the flow's antenna repair. The kit's technology LEF has no antenna rules, yet the
 check that follows the repair ran for over 20 minutes on the estimated wires without ending. We stopped it and
 ran global routing again with the repair skipped (``ROUTE_SETTINGS`` in the Makefile). The scan shift

@@ -17,7 +17,7 @@ fragment queue in rows along the north and south edges, control in the west band
 |---|---|---|---|
 | core clock, A0 | 980 ps at SS, 0.63 V, 100 C, 5% OCV | placed, ideal clocks: WNS -22.6 ps, TNS -0.06 ns | 02 |
 | core clock, A0, after the clock tree | setup and hold met | setup WNS +0.3 ps at SS; hold +11.0 ps at SS, +9.5 ps at FF (placement parasitics) | 04 |
-| core clock, B0 | 940 ps after ECO | after the clock tree: WNS -39.7 ps, TNS -7.8 ns at SS | 04 |
+| core clock, B0 | 940 ps after ECO | after global routing and repair at 980 ps: WNS -37.1 ps, TNS -4.4 ns at SS (placement parasitics) | 05 |
 | throughput, 16-byte fragments | 522 Gb/s at 980 ps | 522.4 Gb/s (RTL) | 01 |
 | throughput, 8-byte fragments | 261 Gb/s at 980 ps | 261.2 Gb/s (RTL) | 01 |
 | throughput, 129-byte contiguous fragments | one beat a cycle | 120 beats in 122 cycles (RTL) | 01 |
