@@ -74,8 +74,20 @@ pace that would not have finished within the session.
    [INFO DRT-0195] Start 1st optimization iteration.
        Completing 30% with 37995 violations.
 
-To give every sign-off check a first figure, we routed again with the first iteration only
-(``DETAILED_ROUTE_END_ITERATION=1`` on the command line), so the database carries the router's open violations.
+To give the sign-off checks a first figure, we routed again with ``DETAILED_ROUTE_END_ITERATION=1`` on the
+command line, which runs the first two iterations (95 minutes, peak 42.1 GB). The second iteration took the count
+from 50,628 to 7,671, so the router converges, and a full route should take about two and a half hours here:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 7671.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0    135      0     38      0     12      0      1
+   EOL                  0    713      0    128      0     83      0      4      0      0      0
+   Metal Spacing       15    188      0   1121      0    116      0     16      0      3      0
+   Recheck             15    337      0    232      0     26      0      0      0      0      0
+   Short                0    447      7    207      0     78      0      3      0      0      0
+   eolKeepOut           0   2979      0    420      0    332      0     15      0      0      0
 
 The first iteration's violations lie mostly on M2, where the cells' pins are reached:
 
