@@ -57,5 +57,5 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - 0
      - +10.0 ps (global route)
      - none
-     - 50,628 (first iteration)
+     - 7,671 (two iterations)
      - not read

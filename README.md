@@ -30,7 +30,7 @@ fragment queue in rows along the north and south edges, control in the west band
 | SLVT share | 32% of cells | 0.2% after the clock tree | 04 |
 | global routing overflow, M1 to M7 | none | none (M2 47%, total 30%) | 05 |
 | core clock, A0, at global routing | setup and hold met | setup +0.1 ps, hold +10.0 ps after repair (global-route parasitics) | 05 |
-| router violations | none | 50,628 after the first detailed-routing iteration, not finished | 05 |
+| router violations | none | 7,671 after two detailed-routing iterations (50,628 after one), not finished | 05 |
 | core and die area | none stated | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um | 02 |
 | static IR drop | 2% per rail | not run | none |
 | power on the workload | none stated | not run | none |
@@ -48,8 +48,8 @@ Coverage runs in CI from the freeze on.
 Not signed off. The RTL is frozen and passes all twelve bench runs, coverage, the group rate sweep and the
 four-state simulation after reset (see `doc/verification.rst`). The clock tree meets 980 ps at both corners
 after the gated branches are balanced (run 04), and global routing has no overflow with timing met after repair
-(run 05). Detailed routing is not finished. Its first iteration left 50,628 violations, mostly M2 end-of-line
-rules, and takes over half an hour, so no GDS has been written and the whole sign-off has not run yet. The
+(run 05). Detailed routing is not finished. Two iterations took 95 minutes and left 7,671 violations, mostly M2
+end-of-line rules, so no clean GDS has been written and the whole sign-off has not run yet. The
 scan shift and four-state simulations pass on the globally routed netlist. The block is about twice the planned
 instance count at NFRAG = 4 (see the specification, Synthesized size).
 
