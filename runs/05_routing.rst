@@ -105,3 +105,13 @@ Global routing put 47% of M2's capacity to use against 20 to 39% on M4 to M6, an
 cells' pin access, so its end-of-line rules bind first. The next route should leave more of M2 to pin access,
 with a larger M2 adjustment at global routing and a site of padding between cells at detailed placement, and
 be judged at the first iteration's count.
+
+.. image:: 05/detailed_route.png
+   :alt: layout after two detailed-routing iterations
+
+On that database the scan shift simulation passes through all 16 chains (1,696 bits), the four-state
+simulation passes after both resets, and ``scripts/check_targets.py`` counts 111,564 cells and 20 macros with
+0.4% SLVT.
+
+Not done: the flow's antenna check after detailed routing was still running when the session ended, so fill,
+the final database and the GDS were not written, and ``signoff run`` has not been run on a routed design.
