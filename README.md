@@ -50,7 +50,7 @@ four-state simulation after reset (see `doc/verification.rst`). The clock tree m
 after the gated branches are balanced (run 04), and global routing has no overflow with timing met after repair
 (run 05). Detailed routing is not finished. Two iterations took 95 minutes and left 7,671 violations, mostly M2
 end-of-line rules, so no clean GDS has been written and the whole sign-off has not run yet. The
-scan shift and four-state simulations pass on the globally routed netlist. The block is about twice the planned
+scan shift and four-state simulations pass on the netlist of that routed database. The block is about twice the planned
 instance count at NFRAG = 4 (see the specification, Synthesized size).
 
 ## Flow
