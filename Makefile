@@ -71,7 +71,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 # Clock tree, routing and the final database
 CTS_INPUTS := $(STAMPS)/place.key flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
 	flow/cts_scan_split.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.key flow/config.mk
+ROUTE_INPUTS := $(STAMPS)/cts.key flow/config.mk flow/grt_pre.tcl
 DETAIL_INPUTS := $(STAMPS)/route.key flow/detail_route_post.tcl
 FINISH_INPUTS := $(STAMPS)/detail.key flow/config.mk flow/final_layers.tcl
 BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints/func.sdc
@@ -80,7 +80,7 @@ BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints
 # mend, and its check on the estimated wires ran for over 20 minutes without ending. The check
 # after detailed routing stays. Set here rather than in the configuration, whose content keys
 # every stage.
-ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR=1
+ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
 DETAIL_SETTINGS := SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_post.tcl
 
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE

@@ -18,3 +18,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "cts_pre: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Scan-enable tree
+# scan_en is a constant in both modes, so placement left it as one net from the port to the
+# 12,043 SE and clock-gate test inputs (147 ns of slew, 14.6 pF against a limit of 92 fF).
+# With the constant lifted for this step, repair_design buffers it like any other net.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+set scan_enable [[ord::get_db_block] findNet scan_en]
+puts "cts_pre: scan_en drives [llength [$scan_enable getITerms]] pins before repair"
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+puts "cts_pre: scan_en drives [llength [$scan_enable getITerms]] pins after repair"
