@@ -1,6 +1,26 @@
 # SRAM clock pins onto the register tree
-# Each pin joins the nearest leaf net of the built tree, one that a clock buffer drives and
-# that reaches flop clock pins.
+# Each pin joins the nearest leaf net of the built tree that descends, through clock buffers
+# alone, from the net the pin left before the tree was built. A leaf below a clock gate
+# would gate the macro's clock, which the RTL does not.
+proc clock_root_net {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return [$net getName]
+    }
+    set net [$input getNet]
+  }
+}
+
 set leaf_nets {}
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -16,19 +36,24 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
   if {$driver ne "" && $sinks > 0 && [string match "BUF*" [[$driver getMaster] getName]]} {
-    lappend leaf_nets [list $net {*}[$driver getLocation]]
+    lappend leaf_nets [list $net [clock_root_net $net] {*}[$driver getLocation]]
   }
 }
 puts "cts_post: [llength $leaf_nets] leaf nets of the register tree"
 
-foreach iterm $::sram_clock_pins {
+set block [ord::get_db_block]
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm source_name
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best ""
   set best_distance 0
   foreach leaf $leaf_nets {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf net root leaf_x leaf_y
+    if {$root ne $source_name} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
@@ -36,7 +61,12 @@ foreach iterm $::sram_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "cts_post: no leaf net for [[$iterm getInst] getName]"
+    # No tree below the source net: the pin goes back on it.
+    set best [$block findNet $source_name]
+    if {$best eq "NULL"} {
+      error "cts_post: no clock net for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    puts "cts_post: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on $source_name"
   }
   $iterm connect $best
 }

@@ -12,7 +12,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
     if {$pin in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
-      lappend ::sram_clock_pins $iterm
+      lappend ::sram_clock_pins [list $iterm [[$iterm getNet] getName]]
       $iterm disconnect
     }
   }
