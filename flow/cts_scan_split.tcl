@@ -20,3 +20,28 @@ foreach pin [get_pins -hierarchical */SI] {
         -buffer_name scan_split_$split -net_name scan_split_net_$split
 }
 puts "cts_scan_split: $split scan inputs given a buffer of their own"
+
+# Macro input split
+# The SRAMs' clock pins hang on leaves of the ungated clock, while much of the data that they
+# take comes from registers on gated branches, and a write bus reaches several banks on one
+# net. Hold repair then stalled at -13.7 ps on such a net (cache bank 4, wd_in[42]) because a
+# buffer at its driver would slow the other banks' setup. Each macro input that misses hold
+# on a shared net gets a buffer of its own, as the scan inputs do.
+set split_macro 0
+foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        set iterm [sta::sta_to_db_pin $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] <= 2} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {![string is double -strict $slack] || $slack >= 0} {
+            continue
+        }
+        incr split_macro
+        insert_buffer -buffer_cell $split_buffer -load_pins $pin \
+            -buffer_name macro_split_$split_macro -net_name macro_split_net_$split_macro
+    }
+}
+puts "cts_scan_split: $split_macro macro inputs given a buffer of their own"
