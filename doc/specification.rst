@@ -627,8 +627,10 @@ Clock tree
 M1 to M4 there. The trunk runs north on M7 over those macros into the middle band and ends near the centre of
 the core, close to the boundary between control and crossbar. The west and east port registers, about 270 um
 apart, are then each about 135 um from the trunk, and the tree balances them against each other. Sign-off holds
-the registers on port paths within 30 ps of the mean clock arrival. The SRAM clock pins hang on the register
-tree. ``pclk`` enters on the north edge and drives a small tree of about 200 flops in the north-east corner.
+the registers on port paths within 30 ps of the mean clock arrival. The SRAM clock pins are taken off before
+the tree is built and then hang on the nearest leaf that descends from ``clk`` through clock buffers alone. A
+leaf below a clock gate would gate the macro's clock, which the RTL does not (run 06: the equivalence check of
+run 05's routed database found 14 of the 32 pins on gated leaves). ``pclk`` enters on the north edge and drives a small tree of about 200 flops in the north-east corner.
 
 The tree builder balances each clock gate's clock pin, not the registers below it, against the free registers,
 so a gated branch reaches its registers 11 to 47 ps later at SS (run 04). We therefore add buffers after the
@@ -637,6 +639,12 @@ until the branch means lie within about 25 ps. The cross-branch scan links still
 FF, because the 5% clock derate falls on the uncommon part of two 300 ps branches. Each failing scan input that
 shares its net with functional loads gets a delay cell of its own before hold repair, about 1,700 in all. With
 the macro and port hold cells this comes to about 7,400 delay cells, against the 4,000 of the instance budget.
+Macro inputs that miss hold on a net shared with other loads, such as a write bus to several cache banks, get a
+delay cell of their own in the same way (run 06).
+
+``scan_en`` is a constant in both modes, so placement leaves it unbuffered. Before the tree is built, the
+constant is lifted and ``repair_design`` gives it a buffer tree (957 buffers in run 06), since it reaches the
+SE pins of every scan flop and the test input of every clock gate, 12,043 pins in all.
 
 Power grid
 ----------
