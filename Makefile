@@ -82,6 +82,12 @@ BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints
 # every stage.
 ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
 DETAIL_SETTINGS := SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_post.tcl
+# The router runs to the end unless DRT_LAST_ITERATION is given (0 is its first pass), for a
+# database whose later checks are wanted before a full route fits in the time at hand.
+DRT_LAST_ITERATION ?=
+ifneq ($(DRT_LAST_ITERATION),)
+DETAIL_SETTINGS += DETAILED_ROUTE_END_ITERATION=$(DRT_LAST_ITERATION)
+endif
 
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
 	$(call stage_key,$(CTS_INPUTS),$(DONT_USE))

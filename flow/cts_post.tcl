@@ -41,7 +41,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "cts_post: [llength $leaf_nets] leaf nets of the register tree"
 
+# Each macro gets a clock buffer of its own beside its clock pins, driven from that leaf. Hung
+# straight on a leaf, the pin's long wire gave the leaf 129 ps of clock slew at TT (limit 60)
+# and made the macro's clock 37 ps later than its leaf at FF, which hold repair at the macro
+# inputs could not make up.
 set block [ord::get_db_block]
+set clock_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set macro_clock_nets [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry iterm source_name
   set box [$iterm getBBox]
@@ -68,8 +74,27 @@ foreach entry $::sram_clock_pins {
     }
     puts "cts_post: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on $source_name"
   }
-  $iterm connect $best
+  set macro [$iterm getInst]
+  set key "[$macro getName] [$best getName]"
+  if {![dict exists $macro_clock_nets $key]} {
+    set index [dict size $macro_clock_nets]
+    set buffer [odb::dbInst_create $block $clock_buffer_master "sram_clock_buffer_$index"]
+    set net [odb::dbNet_create $block "sram_clock_net_$index"]
+    $net setSigType CLOCK
+    # West of the pin, outside the macro; detailed placement legalizes it.
+    set macro_box [$macro getBBox]
+    set halo [expr {[$block getDbUnitsPerMicron] * 1}]
+    set buffer_x [expr {$x < ([$macro_box xMin] + [$macro_box xMax]) / 2 ?
+                         [$macro_box xMin] - $halo - [$clock_buffer_master getWidth] : [$macro_box xMax] + $halo}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    dict set macro_clock_nets $key $net
+  }
+  $iterm connect [dict get $macro_clock_nets $key]
 }
+puts "cts_post: [dict size $macro_clock_nets] SRAM clock buffers"
 puts "cts_post: [llength $::sram_clock_pins] SRAM clock pins joined the register tree"
 
 # Propagated clocks
