@@ -190,7 +190,14 @@ picture: place
 FINAL := $(RESULTS)/6_final
 LOGIC_LIBS := $(filter-out %fakeram_256x64.lib %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBS))
 
-.PHONY: signoff scan-shift fourstate-final clock-report
+.PHONY: signoff scan-shift fourstate-final clock-report timing-final
+# Final timing at the A0 clock and, for the B0 headroom, at 940 ps, with the final extraction
+timing-final:
+	cd $(REPORTS) && for period in 980 940; do \
+		CORE_PERIOD=$$period REPORT_ODB=$(FINAL).odb REPORT_SPEF=$(FINAL).spef FLOW_HOME=$(FLOW_HOME) \
+		taskset -c 0-7 openroad -no_init -threads 8 -exit $(CURDIR)/scripts/report_stage.tcl > timing_final_$$period.txt \
+		&& grep -E '^(core_clk|corner)' timing_final_$$period.txt; done
+
 signoff: finish
 	@status=0; \
 	signoff run signoff/gather_engine.toml -j 8 --out build/signoff/full || status=1; \
@@ -198,6 +205,7 @@ signoff: finish
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory fourstate-final || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory timing-final || status=1; \
 	echo "signoff: status $$status"; exit $$status
 
 scan-shift:

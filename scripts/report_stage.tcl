@@ -1,5 +1,5 @@
-# Setup and hold of a database after the clock tree, both corners, placement parasitics
-# Run with REPORT_ODB, and CORE_PERIOD for another clock than 980 ps.
+# Setup and hold of a database after the clock tree, both corners, with placement parasitics or,
+# given REPORT_SPEF, extracted ones. Run with REPORT_ODB, and CORE_PERIOD for another clock than 980 ps.
 
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners slow fast
@@ -14,7 +14,14 @@ foreach corner {slow fast} library_corner {SS FF} {
 read_db $::env(REPORT_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+# A routed database is read with its extracted parasitics (REPORT_SPEF), once for each corner.
+if {[info exists ::env(REPORT_SPEF)]} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::env(REPORT_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
 set ::clock_tree_built 1
 read_sdc [file join [file dirname [info script]] .. constraints func.sdc]
 
