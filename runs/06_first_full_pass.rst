@@ -106,3 +106,63 @@ on the result (placement parasitics): 980 ps, +0.4 ps at SS, hold +21.2 ps at SS
 
 .. image:: 06/global_route.png
    :alt: layout after global routing
+
+Detailed routing, fill and GDS
+------------------------------
+
+The router ran two passes (``DRT_LAST_ITERATION=1``), 65 minutes and 41.5 GB at its peak, so that fill, the
+final database and the GDS could be written and judged in the same session. The first pass left 37,348
+violations in 25 minutes, against 50,628 in 33.5 minutes in run 05; the second left 4,179, against 7,671:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 4179.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+   CutSpcTbl            0      0      0      0     98      0     37      0     10      0      3
+   EOL                  0    375      0     33      0     37      0      1      0      0      0
+   Metal Spacing       12     94      0    622      0     73      0     10      0      2      0
+   Recheck              5    249      0    199      0     23      0      0      0      0      0
+   Short                0    151      2     99      1     55      0      2      0      1      0
+   eolKeepOut           0   1683      0    130      0    163      0      9      0      0      0
+
+The flow's antenna check after routing, which had not ended in run 05, now ends within the stage: the
+scan-enable net was what held it. From the end of routing to the GDS took about 7 minutes.
+
+.. image:: 06/final.png
+   :alt: final layout with routing and fill
+
+Own checks on the final database
+--------------------------------
+
+- ``make targets``: 112,398 cells and 20 macros (FAIL against about 50,000), 0.4% SLVT (425 cells), 47.3%
+  starting utilization. The flow reports 24,433 um2 of cells and macros, 53% of the core, after routing.
+- ``make scan-shift``: PASS, 16 chains of 776 to 777 flops (113 on ``pclk``), 1,696 bits through the final
+  netlist.
+- ``make fourstate-final``: PASS, no control output is X or Z after both resets.
+- ``scripts/clock_report.py`` with the final extraction, over every register and macro clock pin:
+
+::
+
+   | clock | corner | sinks | macro pins | insertion min (ps) | insertion max (ps) | spread (ps) | setup skew (ps) | hold skew (ps) |
+   | core_clk | slow | 11669 | 20 | 292.2 | 530.5 | 238.3 | 260.6 | -233.2 |
+   | apb_clk | slow | 115 | 0 | 122.2 | 164.2 | 42.0 | 101.0 | -58.8 |
+   | core_clk | fast | 11669 | 20 | 182.4 | 331.6 | 149.2 | 177.6 | -153.8 |
+   | apb_clk | fast | 115 | 0 | 74.3 | 97.8 | 23.4 | 71.7 | -36.0 |
+
+- ``scripts/report_stage.tcl`` with the final extraction (``make timing-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - setup WNS, TNS at SS
+     - setup WNS at FF
+     - hold WNS at SS and FF
+   * - 980 ps
+     - -33.0 ps, -0.5 ns
+     - +263.8 ps
+     - +15.9 ps and +1.6 ps
+   * - 940 ps (B0 headroom)
+     - -73.0 ps, -11.9 ns
+     - +223.8 ps
+     - +15.9 ps and +1.6 ps

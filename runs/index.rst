@@ -59,3 +59,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - 7,671 (two iterations)
      - not read
+   * - :doc:`06 <06_first_full_pass>`
+     - GDS after two router passes; whole sign-off
+     - -33.0 ps (sign-off, extracted)
+     - -0.45 ns
+     - +1.6 ps
+     - none
+     - 4,179 (two passes)
+     - 112,398 cells, 24,433 um2
