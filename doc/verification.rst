@@ -91,6 +91,39 @@ Results
      - none unknown
      - pass
 
+Netlist checks of run 06 (``signoff run`` on the final database, after two router passes):
+
+.. list-table:: Netlist verification figures, run 06
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - check
+     - result
+     - status
+   * - gate simulation, synthesized and final netlist
+     - 24 of 24 items: every bench run from three random starts and from all ones
+     - pass
+   * - equivalence, final against synthesized netlist
+     - 6 of 6 items, with ``scan_en`` = 0
+     - pass
+   * - final netlist against the RTL
+     - 7 of 7 items; 18 of 38,792 compare points (``cache.refill_read_address``) rest on 20,000 random
+       cycles instead of a proof
+     - pass
+   * - clock-domain crossings
+     - 7 of 7 items, with the five schemes of the specification's Registers and crossings listed
+     - pass
+   * - scan shift through the final netlist (``make scan-shift``)
+     - 16 chains, 1,696 bits
+     - pass
+   * - four-state simulation of the final netlist (``make fourstate-final``)
+     - no control output unknown after both resets
+     - pass
+
+On the routed database of run 05, whose SRAM clock pins hung partly on gated leaves, the RTL comparison had
+also flagged ``cache.lookup_slot[4:2]``, with twelve bits of ``cache.group_slot_q`` (the group index, a constant
+that synthesis removes) without a partner. With the clock fixed it passes on run 06 without an RTL change.
+
 The uncovered branch is the victim search finding no candidate (``interval_cache.sv``, the else at line 227).
 The specification leaves at least 26 candidates at every lookup, so it cannot be reached. It is not excluded,
 because both figures stand above 90% with it.
