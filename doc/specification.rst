@@ -628,9 +628,10 @@ M1 to M4 there. The trunk runs north on M7 over those macros into the middle ban
 the core, close to the boundary between control and crossbar. The west and east port registers, about 270 um
 apart, are then each about 135 um from the trunk, and the tree balances them against each other. Sign-off holds
 the registers on port paths within 30 ps of the mean clock arrival. The SRAM clock pins are taken off before
-the tree is built and then hang on the nearest leaf that descends from ``clk`` through clock buffers alone. A
-leaf below a clock gate would gate the macro's clock, which the RTL does not (run 06: the equivalence check of
-run 05's routed database found 14 of the 32 pins on gated leaves). ``pclk`` enters on the north edge and drives a small tree of about 200 flops in the north-east corner.
+the tree is built. Each macro then gets a BUFx12f beside its clock pins, fed from the nearest leaf that
+drives flops and descends from ``clk`` through clock buffers alone. A leaf below a clock gate would gate the
+macro's clock, which the RTL does not (the equivalence check of run 05's routed database found 14 of the 32
+pins on gated leaves), and a pin hung straight on a leaf gave that leaf 129 ps of clock slew at TT. ``pclk`` enters on the north edge and drives a small tree of about 200 flops in the north-east corner.
 
 The tree builder balances each clock gate's clock pin, not the registers below it, against the free registers,
 so a gated branch reaches its registers 11 to 47 ps later at SS (run 04). We therefore add buffers after the
