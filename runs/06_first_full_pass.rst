@@ -166,3 +166,48 @@ Own checks on the final database
      - -73.0 ps, -11.9 ns
      - +223.8 ps
      - +15.9 ps and +1.6 ps
+
+Whole sign-off
+--------------
+
+``signoff run signoff/gather_engine.toml -j 8 --record`` on the final database, 55 minutes, both modes at SS,
+TT and FF. It wrote ``runs/signoff.csv``. The pending rows for its misses were written after it, so its
+verdict reads FAIL rather than OPEN:
+
+::
+
+   SIGNOFF FAIL gather_engine (not signed off): 21 passed; failed: routing, ir, drc, lvs, slack, electrical;
+   open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: power_mw=187.49 period_ns=0.98 setup_slack_ns=-0.032985 hold_slack_ns=0.001583 core_area_um2=45854
+            die_area_um2=46810 cell_area_um2=15639 wire_length_um=1.0363e+06 synth_cells=99671
+
+Worst paths, from the sign-off timing reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - -33.0 ps, packer/x1_write_count[23] to packer/merge/beat_bytes[2].lane_byte[23].byte_gate/icg
+     - +15.9 ps, merge byte register to merge byte register
+   * - func, FF
+     - +263.7 ps, rreq_ready to read_port/skid_data_q[6]
+     - +1.6 ps, buffer/input_beat[263] to cache/gen_bank[4].bank/macro
+   * - shift, SS
+     - +7,494 ps, tx_tready to packer/east/skid_data[476]
+     - +15.9 ps, as func
+   * - shift, FF
+     - +7,673 ps, tx_tready to packer/east/skid_data[476]
+     - +1.6 ps, as func
+
+Clocks now pass (clock-pin slew 45.0 ps at TT, port skew 22.2 ps), as do equivalence, the RTL comparison,
+crossings, gate simulation, grid, macros, placement and power. Static drop is 3.55% on VDD and 3.48% on VSS at
+the north input-buffer macro ``buffer_macro[6]``. Power on the workload is 187.5 mW at TT, 144.5 mW of it in
+the macros, whose figures are the Liberty models' and the planned macro power. Every miss stands in
+``signoff/pending`` with its figure.
+
+Next run: the full route (no router stop), the SRAM clock leaf restricted to flop leaves (committed after
+this run), a denser supply feed over the macro rows, then slew and setup repair on the extracted database as
+a scripted ECO stage.

@@ -1,0 +1,17 @@
+name,figure,value
+gather_engine,bench_gbps,522.4
+gather_engine,bench_gbps_short,261.2
+gather_engine,bench_latency_cycles,5
+gather_engine,cell_area_um2,15638.9
+gather_engine,core_area_um2,45853.5
+gather_engine,die_area_um2,46810
+gather_engine,excepted_endpoints,308
+gather_engine,exceptions,18
+gather_engine,hold_slack_ns,0.001583
+gather_engine,max_delays_ns,10.98
+gather_engine,period_ns,0.98
+gather_engine,power_mw,187.487
+gather_engine,setup_slack_ns,-0.032985
+gather_engine,synth_cells,99671
+gather_engine,timed_endpoints,52596
+gather_engine,wire_length_um,1.03627e+06

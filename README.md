@@ -29,15 +29,16 @@ crossbar east of it.
 | line and branch coverage | 90% | 99.8% and 99.7% | 06 |
 | clock insertion and spread, core_clk | none stated | 292 to 531 ps at SS (spread 238 ps), 182 to 332 ps at FF, over all registers and macro clock pins | 06 |
 | clock insertion and spread, apb_clk | none stated | 122 to 164 ps at SS, 74 to 98 ps at FF | 06 |
+| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 45.0 ps; port skew 22.2 ps (sign-off) | 06 |
 | placed instances | about 50,000 | 112,398 cells and 20 macros, open | 06 |
 | starting utilization | 47% | 47.3% at the floorplan; 53% of the core after routing | 06 |
 | SLVT share | 32% of cells | 0.4% | 06 |
 | core and die area | none stated | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um | 06 |
 | global routing overflow, M1 to M7 | none | none (M2 52% of its reduced capacity, total 32%) | 06 |
-| router violations | none | 4,179 after two passes (router stopped), open | 06 |
+| router violations | none | 4,179 after two passes (router stopped); sign-off's own check counts 3,597, open | 06 |
 | DRC and LVS | clean | DRC: 7 of 10 items fail (90 markers in 101 windows); LVS: 173 shorts, open | 06 |
 | static IR drop | 2% per rail | VDD 3.55% (24.9 mV), VSS 3.48% (24.3 mV), open | 06 |
-| power on the workload | none stated | POWER_FIGURE | 06 |
+| power on the workload | none stated | 187.5 mW at TT over the 1,595 ns workload run (macros 144.5, clock 17.1, leakage 2.7), sign-off estimate | 06 |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`). Open items stand in `signoff/pending`.
 
