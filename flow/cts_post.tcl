@@ -1,6 +1,4 @@
 # SRAM clock pins onto the register tree
-# A leaf is a net that a clock buffer drives and that reaches flop clock pins; a net that feeds
-# only clock gates lies near the root, and an SRAM hung there was clocked 150 ps early (run 06).
 # Each pin joins the nearest leaf net of the built tree that descends, through clock buffers
 # alone, from the net the pin left before the tree was built. A leaf below a clock gate
 # would gate the macro's clock, which the RTL does not.
@@ -33,8 +31,7 @@ foreach net [[ord::get_db_block] getNets] {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]
-              && ![string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [[[$iterm getInst] getMaster] isSequential]} {
       incr sinks
     }
   }
