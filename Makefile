@@ -127,6 +127,33 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.key $(STAMPS)/route.done
 	$(BACKEND) do-finish do-gds
 	@touch $@
 
+# Timing ECO and power mesh on the routed database
+# Slew and setup misses that only the final extraction shows are repaired on the routed
+# database, and the M8 and M9 mesh is built again at a finer pitch, in a flow variant of its
+# own whose 6_final is the design's final database.
+ECO_SETTINGS := ECO_SETUP_MARGIN=20 ECO_HOLD_MARGIN=5
+ECO_INPUTS := $(STAMPS)/finish.key flow/config.mk flow/eco.tcl flow/grt_pre.tcl flow/final_layers.tcl \
+	flow/power_mesh.tcl flow/pdn.tcl constraints/func.sdc
+ECO_RESULTS := $(FLOW)/results/asap7/gather_engine/eco
+
+$(STAMPS)/eco.key: $(STAMPS)/finish.key FORCE
+	$(call stage_key,$(ECO_INPUTS),$(DONT_USE) $(ECO_SETTINGS))
+
+.PHONY: eco
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/finish.done
+	@rm -f $@
+	rm -rf $(foreach d,results logs reports objects,$(FLOW)/$(d)/asap7/gather_engine/eco)
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_routed.odb
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_routed.sdc
+	cp $(RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_routed.spef
+	$(BACKEND) FLOW_VARIANT=eco $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
+	$(BACKEND) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/power_mesh.tcl RUN_LOG_NAME_STEM=6_0_mesh run
+	$(BACKEND) FLOW_VARIANT=eco do-6_report do-gds
+	@touch $@
+
 .PHONY: FORCE
 FORCE:
 
@@ -157,7 +184,7 @@ check-floorplan: place
 .PHONY: targets
 targets:
 	@mkdir -p $(REPORTS)
-	python3 scripts/check_targets.py --final $(RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb \
+	python3 scripts/check_targets.py --final $(ECO_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb \
 		| tee $(REPORTS)/targets.txt
 
 # Flow through placement, then its checks, all of which run and any of which fails the target
@@ -187,7 +214,7 @@ picture: place
 # Whole sign-off
 # Rebuilds every stage to the GDS when its inputs changed, then runs the command and the
 # project's own scripts on the routed design. All of them run, and any failure fails the target.
-FINAL := $(RESULTS)/6_final
+FINAL := $(ECO_RESULTS)/6_final
 LOGIC_LIBS := $(filter-out %fakeram_256x64.lib %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBS))
 
 .PHONY: signoff scan-shift fourstate-final clock-report timing-final
@@ -198,7 +225,7 @@ timing-final:
 		taskset -c 0-7 openroad -no_init -threads 8 -exit $(CURDIR)/scripts/report_stage.tcl > timing_final_$$period.txt \
 		&& grep -E '^(core_clk|corner)' timing_final_$$period.txt; done
 
-signoff: finish
+signoff: eco
 	@status=0; \
 	signoff run signoff/gather_engine.toml -j 8 --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory targets || status=1; \
@@ -217,8 +244,8 @@ fourstate-final:
 		| tee $(REPORTS)/fourstate_final.txt
 
 clock-report:
-	python3 scripts/clock_report.py $(FINAL).odb --spef $(FLOW)/results/asap7/gather_engine/base/6_final.spef \
-		$(FLOW)/results/asap7/gather_engine/base/6_final.spef --work build/clock_report \
+	python3 scripts/clock_report.py $(FINAL).odb --spef $(FINAL).spef \
+		$(FINAL).spef --work build/clock_report \
 		| tee $(REPORTS)/clock_report.txt
 
 # Checks on every landing
