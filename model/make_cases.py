@@ -296,11 +296,27 @@ def pages():
     return case
 
 
+def next_cycle():
+    case = Case("next_cycle")
+
+    # 31 fragments of 8 bytes from lane 16 end with a group of three at lane 48, which takes bytes from two
+    # beats, so the single 64-byte fragment of the next list starts two beats on
+    case.set_list(124, [Entry(16, 8, 31, 8, False)])
+    case.set_list(125, [Entry(0, 64, 1, 0, False)])
+    case.request(payload(0), 124)
+    case.request(payload(1), 125)
+    case.parameters[0] = len(case.requests)
+    for index in range(24):
+        case.request(payload(2 + 2 * index), 124)
+        case.request(payload(3 + 2 * index), 125)
+    return case
+
+
 def main():
     cases = [workload(), short(), latency(), random_case(1), random_case(2), directed(), cache(), errors(),
              reset_case("core_reset", [Entry(0, 2048, 4, 2048, False)], 3),
              reset_case("apb_reset", [Entry(0, 64, 32, 64, False)], 8),
-             control(), pages()]
+             control(), pages(), next_cycle()]
     for case in cases:
         case.write()
 

@@ -604,6 +604,8 @@ module gather_engine_tb;
   int packet_beat = 0;
   int latency_max_seen = 0;
   bit measure_latency = 1'b0;
+  int timed_from = -1;
+  int timed_packets = 0;
   bit tx_held = 1'b0;
   logic [576:0] tx_held_beat;
   int hold_left = 0;
@@ -625,6 +627,7 @@ module gather_engine_tb;
     logic [63:0] address;
     logic [63:0] keep;
     longint unsigned completing;
+    longint unsigned expected;
     longint key;
     bit ended;
     int beat_in_read;
@@ -665,6 +668,17 @@ module gather_engine_tb;
 
     if (measure_latency && completing > 0 && int'(cycle - completing) > latency_max_seen)
       latency_max_seen = int'(cycle - completing);
+
+    // A timed packet's group starts two beats after the previous packet's last group, which issued three cycles
+    // before the previous beat left. The window moves one beat a cycle and the completing beat takes five
+    // cycles, so the beat leaves at the later of the two times, and not a cycle after it.
+    if (timed_from >= 0 && packets_done >= timed_from && (packets_done - timed_from) % 2 == 1) begin
+      expected = window_cycle + 2 > completing + 5 ? window_cycle + 2 : completing + 5;
+      if (cycle != expected)
+        fail($sformatf("packet %0d left %0d cycles after the previous beat and %0d after its read data, expected cycle %0d",
+                       packets_done, cycle - window_cycle, cycle - completing, expected));
+      timed_packets++;
+    end
 
     // throughput window
     if (packets_done == window_first_packet && packet_beat == window_first_beat) begin
@@ -1115,6 +1129,28 @@ module gather_engine_tb;
     wait_packets(request_count);
   endtask
 
+  task automatic run_next_cycle();
+    enable_engine(table_base_a);
+    feed(parameter_0);
+    wait_packets(parameter_0);
+    core_cycles(20);
+
+    // the second request of each pair follows one cycle later each time
+    timed_from = parameter_0;
+    for (int pair = 0; parameter_0 + 2 * pair + 1 < request_count; pair++) begin
+      int first;
+      first = parameter_0 + 2 * pair;
+      feed(first + 1);
+      while (feed_next <= first) @(posedge clk);
+      core_cycles(pair);
+      feed(first + 2);
+      wait_packets(first + 2);
+      core_cycles(30);
+    end
+    $display("%0d packets timed", timed_packets);
+    if (timed_packets != (request_count - parameter_0) / 2) fail("not every packet was timed");
+  endtask
+
   task automatic run_default();
     enable_engine(table_base_a);
     feed(request_count);
@@ -1147,6 +1183,10 @@ module gather_engine_tb;
         beat_stall_percent = 15;
         request_gap_percent = 30;
         if (seed == 2) use_fast_host();
+      end
+      "next_cycle": begin
+        latency_min = 1;
+        latency_max = 1;
       end
       "directed": begin
         rreq_ready_percent = 60;
@@ -1204,6 +1244,7 @@ module gather_engine_tb;
       "cache": run_cache();
       "directed": run_directed();
       "random": run_random();
+      "next_cycle": run_next_cycle();
       default: run_default();
     endcase
 
