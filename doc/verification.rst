@@ -5,7 +5,10 @@ Verification
 The testbench ``tb/gather_engine_tb.sv`` is written from the specification and the interface document. Its
 vectors in ``tests/cases/`` come from the reference model through ``model/make_cases.py``, and CI checks that
 they equal what the model writes. Twelve runs cover the cases listed in the specification, and all pass on the
-RTL. They take about one second together in Verilator, plus the build.
+RTL. They take about one second together in Verilator, plus the build. A thirteenth, the next-cycle run, is
+declared in ``signoff/gather_engine.toml`` as an extra bench run, because ``design.json`` may list no more than
+twelve. The sign-off bench check (``signoff run signoff/gather_engine.toml --only bench``) runs only the twelve,
+and all of them pass.
 
 Host latency
 ============
@@ -54,6 +57,20 @@ none.
    * - errors, core_reset, apb_reset, control
      - 7 to 25
      - 0
+   * - next_cycle
+     - 1
+     - every read
+
+The next-cycle run times single packets exactly. Its host answers every read in the cycle after the request, and
+both ready inputs stay high. A list of 31 fragments of 8 bytes from lane 16 ends with a group of three at
+lane 48, which takes bytes from two beats, and a list of one 64-byte fragment follows it, so that fragment's
+group advances the window by two beats. After a warm-up the two lists are requested in 24 pairs, and the second
+request of pair n is offered n cycles after the first is taken, which moves the second list's first group
+against the end of the first list's groups one cycle at a time. The previous group completes the previous
+packet, so it issued three cycles before that beat left. The window moves one beat a cycle, and the completing
+beat takes five cycles with the buffer empty and the output ready. The one-beat packet must therefore leave at
+the later of two cycles after the previous beat and five cycles after its read data. The RTL meets that cycle
+in all 24 pairs.
 
 Results
 =======
@@ -133,9 +150,16 @@ Surviving mutants
 
 Five mutants survive. The first four below were worked through by hand and change nothing at the ports, but
 the sign-off command could not prove them equivalent, so they stay listed. The fifth came with the registered
-next advance of the fragment queue. It changes no data at the ports, and at most the timing of one group when the
-host answers in the cycle after a request. The fast-host parts of two runs reach such answers, and the mutant
-still survives there, because the bench checks the data of every beat but not the cycle in which it leaves.
+next advance of the fragment queue. It changes no data at the ports, only the cycle in which a group issues
+when that group starts a read, lands in the cycle that the group before it loads, and advances the window by
+two beats. The host must answer its read in the cycle after the request, and the expander must leave exactly
+one cycle free before it.
+
+The next-cycle run was written for this case. We ran it in Verilator on the RTL, where it passes, and on a copy
+of the RTL outside the repository with ``land_mask[move_entry]`` at 0 in ``advance_move``, where it fails at the
+eighth pair (packet 17 leaves at cycle 683, one cycle after its expected cycle). The sign-off mutant check
+(``signoff run signoff/gather_engine.toml --only mutants``) has not been run since the run was added, because
+the machine had too little free memory, so the figures above still count the mutant as a survivor.
 
 Before that change the score was 86.7% (26 of 30), with the other four surviving.
 
