@@ -184,7 +184,7 @@ check-floorplan: place
 .PHONY: targets
 targets:
 	@mkdir -p $(REPORTS)
-	python3 scripts/check_targets.py --final $(ECO_RESULTS)/6_final.odb --floorplan $(RESULTS)/2_floorplan.odb \
+	python3 scripts/check_targets.py --final $(FINAL).odb --floorplan $(RESULTS)/2_floorplan.odb \
 		| tee $(REPORTS)/targets.txt
 
 # Flow through placement, then its checks, all of which run and any of which fails the target

@@ -674,6 +674,16 @@ get straps at half the pitch of the standard-cell area.
    * - **total**
      - **14 mV (2%)**
 
+Run 06 built the mesh at a 21.6 um pitch and measured 24.9 mV (3.55%) on VDD, at the north input-buffer macro
+``buffer_macro[6]``. Solving that grid layer by layer put about 8.5 mV on M8 between M9 stripes and 3.5 mV on
+M7, twice the mesh's budget, and 5.5 mV in the M6 to M7 vias and M6 over the macro row. The mesh is therefore
+at a 5.4 um pitch, 1.6 um wide with 1.1 um between stripes to keep the wide-metal spacing rule. On run 06's
+routed database that grid measured 12.5 mV (1.78%) on VDD and 12.3 mV (1.76%) on VSS with the sign-off's power
+list. Because the mesh lies above the routing layers, it is built again on the routed database after the
+timing ECO (``flow/power_mesh.tcl``), which checks that every supply shape below M8 stays as it was. More cuts
+in the M6 to M7 vias (a cut pitch of 0.08 um each way, 18 cuts in place of 6) would bring the drop to 1.6%.
+They are left out on the routed database, where a new cut could land beside a signal via.
+
 The block takes its 2% from its own M9 pins. The chip's grid above adds its own drop, which chip integration
 must budget at its level. The figures rest on the planned macro power and the typical-only macro models, so
 they are estimates until the workload's activity is available.

@@ -67,3 +67,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - 4,179 (two passes)
      - 112,398 cells, 24,433 um2
+   * - :doc:`07 <07_full_route>`
+     - GDS after a full route; whole sign-off; ECO stopped in its route
+     - -44.2 ps (sign-off, extracted)
+     - -0.48 ns
+     - +2.3 ps
+     - none
+     - 0 (eight passes)
+     - 112,398 cells

@@ -7,11 +7,11 @@ gather_engine,core_area_um2,45853.5
 gather_engine,die_area_um2,46810
 gather_engine,excepted_endpoints,308
 gather_engine,exceptions,18
-gather_engine,hold_slack_ns,0.001583
+gather_engine,hold_slack_ns,0.002251
 gather_engine,max_delays_ns,10.98
 gather_engine,period_ns,0.98
-gather_engine,power_mw,187.487
-gather_engine,setup_slack_ns,-0.032985
+gather_engine,power_mw,187.486
+gather_engine,setup_slack_ns,-0.044208
 gather_engine,synth_cells,99671
 gather_engine,timed_endpoints,52596
-gather_engine,wire_length_um,1.03627e+06
+gather_engine,wire_length_um,1.03605e+06
