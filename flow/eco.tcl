@@ -111,35 +111,58 @@ dict for {name net} $rerouted {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed route of the changed nets
-# The router can stop on a pin of an untouched net that has lost its access point beside a new
-# cell (DRT-1231). That net's wires are removed as well, and the route is run again.
-proc route_changed_nets {} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-        -verbose 1
+# The router runs step by step. The first pass routes only the nets without wires and keeps
+# every other wire as it is; the later passes work only where violations are left, so the
+# untouched part of the block is not routed again. A pass can stop on a pin whose access points
+# all fall outside the window being routed (DRT-1231); that pass is given up, its finished
+# windows are kept, and the next pass shifts the windows.
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+set shape_cost 8
+set marker_cost 32
+detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+
+proc route_pass {args} {
+    if {[catch {drt::step_dr {*}$args} message]} {
+        if {$message ne "DRT-1231"} {
+            error "eco: detailed route failed ($message)"
+        }
+        puts "eco: pass given up on a pin without an access point in its window"
+        return 0
+    }
+    return 1
 }
 
-for {set attempt 1} {1} {incr attempt} {
-    set route_log $::env(LOG_DIR)/6_0_eco_route_$attempt.log
-    if {![catch {tee -file $route_log route_changed_nets} message]} {
+# Pass 0: the nets without wires (incremental mode)
+if {![route_pass 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1]} {
+    error "eco: the first pass stopped, so some nets have no wires"
+}
+puts "eco: pass 0 leaves [detailed_route_num_drvs] violations"
+# Later passes: the windows with violations only, costs rising as in the router's own schedule
+set schedule {}
+foreach {drc fixed} {1 2 2 3 4 4 8 8 16 16} {
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+        lappend schedule [list $offset [expr {$drc * $shape_cost}] [expr {$fixed * $shape_cost}]]
+    }
+}
+set pass 1
+set given_up 0
+foreach step $schedule {
+    lassign $step offset drc_cost fixed_cost
+    if {[detailed_route_num_drvs] == 0} {
         break
     }
-    set stream [open $route_log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $stream]]
-    close $stream
-    if {$message ne "DRT-1231" || $attempt == 4 || $pins eq ""} {
-        error "eco: detailed route failed ($message)"
+    if {![route_pass 7 $offset 8 $drc_cost $marker_cost $fixed_cost 0.95 0 0]} {
+        incr given_up
     }
-    foreach {line pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-            error "eco: no routed net on $pin"
-        }
-        puts "eco: wires of [[$iterm getNet] getName] removed for $pin"
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-    }
+    puts "eco: pass $pass leaves [detailed_route_num_drvs] violations"
+    incr pass
+}
+drt::step_end
+set violations [detailed_route_num_drvs]
+puts "eco: detailed route ends with $violations violations after $pass passes, $given_up given up"
+if {$violations != 0} {
+    error "eco: $violations routing violations are left"
 }
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
