@@ -680,7 +680,8 @@ M7, twice the mesh's budget, and 5.5 mV in the M6 to M7 vias and M6 over the mac
 at a 5.4 um pitch, 1.6 um wide with 1.1 um between stripes to keep the wide-metal spacing rule. On run 06's
 routed database that grid measured 12.5 mV (1.78%) on VDD and 12.3 mV (1.76%) on VSS with the sign-off's power
 list. Because the mesh lies above the routing layers, it is built again on the routed database after the
-timing ECO (``flow/power_mesh.tcl``), which checks that every supply shape below M8 stays as it was. More cuts
+timing ECO (``flow/power_mesh.tcl``), which checks that every supply shape below M8 stays as it was. On the
+final database of run 08 the sign-off measured the same 1.78% and 1.76%, and its DRC passed with this mesh. More cuts
 in the M6 to M7 vias (a cut pitch of 0.08 um each way, 18 cuts in place of 6) would bring the drop to 1.6%.
 They are left out on the routed database, where a new cut could land beside a signal via.
 

@@ -75,3 +75,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - 0 (eight passes)
      - 112,398 cells
+   * - :doc:`08 <08_eco_round_1>`
+     - first ECO round on the routed database, 5.4 um mesh, GDS; whole sign-off
+     - -53.5 ps (sign-off, extracted)
+     - -0.98 ns
+     - -1.9 ps
+     - none
+     - 0 (four ECO passes)
+     - 112,462 cells

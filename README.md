@@ -6,9 +6,9 @@ repeat, stride). The engine walks the list, issues host reads and packs the frag
 AXI4-Stream packet. It is implemented in ASAP7 on OpenROAD-flow-scripts at 980 ps for stepping A0, to be raised to
 940 ps for stepping B0 by timing ECO rounds on the frozen database.
 
-![final layout](runs/07/final.png)
+![final layout](runs/08/final.png)
 
-The picture shows the final database of run 07 with routing and fill: cache banks at the west corners, the input
+The picture shows the final database of run 08 (after the first ECO round) with routing and fill: cache banks at the west corners, the input
 buffer and the fragment queue macros in rows along the north and south edges, control in the west band and the
 crossbar east of it.
 
@@ -16,29 +16,30 @@ crossbar east of it.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, A0, `func` at SS | 980 ps, setup and hold met | setup WNS -44.2 ps, TNS -0.48 ns (56 endpoints); hold +17.0 ps (sign-off, final extraction), open | 07 |
-| core clock, A0, `func` at FF | hold met | setup +256.7 ps, hold +2.3 ps (sign-off) | 07 |
-| `shift` at SS and FF | 10 ns, setup and hold met | setup +7,498 ps and +7,677 ps, hold +17.0 ps and +2.3 ps (sign-off) | 07 |
+| core clock, A0, `func` at SS | 980 ps, setup and hold met | setup WNS -53.5 ps, TNS -0.98 ns (65 endpoints; run 07 before the ECO: -44.2 ps, 56 endpoints); hold +16.8 ps (sign-off, final extraction), open | 08 |
+| core clock, A0, `func` at FF | hold met | setup +259.4 ps, hold -1.9 ps on one SRAM write-data pin (sign-off; run 07: +2.3 ps), open | 08 |
+| `shift` at SS and FF | 10 ns, setup and hold met | setup +7,498 ps and +7,678 ps, hold +16.8 ps and -1.9 ps (sign-off), open | 08 |
 | core clock, A0, after the clock tree | setup and hold met | setup +0.3 ps at SS; hold +11.0 ps at SS, +9.0 ps at FF (placement parasitics) | 06 |
-| core clock, B0 | 940 ps after ECO | placed -62.7 ps (ideal clocks, run 02); after the tree -39.7 ps, TNS -8.3 ns (run 06); routed -84.2 ps, TNS -12.4 ns at SS (final extraction) | 07 |
+| core clock, B0 | 940 ps after ECO | placed -62.7 ps (ideal clocks, run 02); after the tree -39.7 ps, TNS -8.3 ns (run 06); routed -84.2 ps, TNS -12.4 ns at SS before the ECO (run 07), -93.5 ps, TNS -9.1 ns after its first round (final extraction) | 08 |
 | throughput, 16-byte fragments | 522 Gb/s at 980 ps | 522.4 Gb/s (RTL) | 01 |
 | throughput, 8-byte fragments | 261 Gb/s at 980 ps | 261.2 Gb/s (RTL) | 01 |
 | throughput, 129-byte contiguous fragments | one beat a cycle | 120 beats in 122 cycles (RTL) | 01 |
 | latency, read data to output | 10 core cycles | 5 cycles (RTL) | 01 |
-| mutants caught | 85% | 86.7% (26 of 30) with the extra next-cycle run; 83.3% by the design's own twelve runs, which bind at a release | 07 |
-| line and branch coverage | 90% | 99.8% and 99.7% | 07 |
-| clock insertion and spread, core_clk | none stated | 294 to 530 ps at SS (spread 235 ps), 184 to 333 ps at FF, over all registers and macro clock pins | 07 |
-| clock insertion and spread, apb_clk | none stated | 122 to 165 ps at SS, 74 to 98 ps at FF | 07 |
-| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 44.1 ps; port skew 20.7 ps (sign-off) | 07 |
-| placed instances | about 50,000 | 112,398 cells and 20 macros, open | 07 |
-| starting utilization | 47% | 47.3% at the floorplan; 53% of the core after routing | 07 |
-| SLVT share | 32% of cells | 0.4% | 07 |
-| core and die area | none stated | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um | 07 |
+| mutants caught | 85% | 86.7% (26 of 30) with the extra next-cycle run; 83.3% by the design's own twelve runs, which bind at a release | 08 |
+| line and branch coverage | 90% | 99.8% and 99.7% | 08 |
+| clock insertion and spread, core_clk | none stated | 297 to 532 ps at SS (spread 235 ps), 186 to 334 ps at FF, over all registers and macro clock pins | 08 |
+| clock insertion and spread, apb_clk | none stated | 123 to 165 ps at SS, 75 to 99 ps at FF | 08 |
+| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 45.2 ps; port skew 20.6 ps (sign-off) | 08 |
+| data-pin slew | 320 ps at every corner | 23 pins over at SS, 14 at TT, 13 at FF (run 07: 250 at SS), open | 08 |
+| placed instances | about 50,000 | 112,462 cells and 20 macros, open | 08 |
+| starting utilization | 47% | 47.3% at the floorplan; 53.3% of the core after the ECO | 08 |
+| SLVT share | 32% of cells | 0.5% | 08 |
+| core and die area | none stated | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um | 08 |
 | global routing overflow, M1 to M7 | none | none (M2 52% of its reduced capacity, total 32%) | 06 |
-| router violations | none | none after eight passes; sign-off's routing check passes | 07 |
-| DRC and LVS | clean | both pass (DRC on 101 of 504 windows, no class beyond a stock block's) | 07 |
-| static IR drop | 2% per rail | VDD 3.55% (24.9 mV), VSS 3.48% (24.3 mV) with the 21.6 um mesh, open; 1.78% and 1.76% with the 5.4 um mesh on run 06's database (study, not yet in a final database) | 07 |
-| power on the workload | none stated | 187.5 mW at TT over the 1,595 ns workload run (macros 144.5, clock 17.1, leakage 2.7), sign-off estimate | 07 |
+| router violations | none | none (run 07: eight passes; run 08's ECO: four passes); sign-off's routing check passes | 08 |
+| DRC and LVS | clean | both pass, with the 5.4 um mesh | 08 |
+| static IR drop | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) with the M8 and M9 mesh at 5.4 um (run 07 with 21.6 um: 3.55% and 3.48%) | 08 |
+| power on the workload | none stated | 187.5 mW at TT over the 1,595 ns workload run (macros 144.5, clock 17.1, leakage 2.7), sign-off estimate | 08 |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`). Open items stand in `signoff/pending`.
 
@@ -50,21 +51,21 @@ Coverage runs in CI from the freeze on.
 
 ## Status
 
-Not signed off. Run 07 routed run 06's global-route database to the end (no router violation after eight
-passes) and ran the whole `signoff run` on it in both modes at both corners (record in
-`runs/07_full_route.rst`). Routing, DRC and LVS now pass, as do equivalence, the RTL comparison, crossings,
-gate simulation, clocks, power and the mutant score (26 of 30 with the extra next-cycle run). Three checks
-miss: setup at SS by 44.2 ps on 56 endpoints, 250 pins over the slew limit, and the static drop (3.55% against
-2%). Hold is met at both corners in both modes. Scan shift through all 16 chains and the four-state simulation
-pass on the final netlist.
+Not signed off. Run 08 is the first ECO round (`make eco`) on run 07's fully routed database, with the whole
+`signoff run` on its result in both modes at SS, TT and FF (record in `runs/08_eco_round_1.rst`). Routing, DRC,
+LVS, the static drop (1.78% and 1.76% with the M8 and M9 mesh at 5.4 um), equivalence, the RTL comparison,
+crossings, gate simulation, clocks, power and the mutant score pass. Open: setup at SS by 53.5 ps on 65
+endpoints, hold at FF by 1.9 ps on one SRAM write-data pin, and 23 pins over the slew limit at SS (250 before
+the round). The round's slew and setup repair read the extraction of the existing nets but had no wires for
+the nets that it created, and one of these, a long-wire buffer with 36 loads, now carries the worst path. A
+second round on run 08's database, where those nets are extracted, is the next step; it has not run. Scan shift
+through all 16 chains and the four-state simulation pass on the final netlist.
 
-The scripted ECO stage (`make eco`) that should close setup and slew, and build the finer M8 and M9 mesh that
-brings the drop under 2%, was run once and stopped before its route ended: the router swept the whole block in
-each pass and stopped on a pin without access, so its final database does not exist yet. The sign-off
-configuration points at that database, so a sign-off of run 07's database takes
-`-D final=build/flow/results/asap7/gather_engine/base/6_final`. The block is about twice the planned instance
-count at NFRAG = 4 (see the specification, Synthesized size). Every open item is in `signoff/pending` with its
-figure.
+The ECO's router runs pass by pass: one incremental pass for the nets without wires, then passes only where
+violations are left (about 1.5 hours on this block, since the router's own checker finds some 1,700 markers
+over the whole untouched route after a fresh read, which the sign-off's deck does not). The block is about
+twice the planned instance count at NFRAG = 4 (see the specification, Synthesized size). Every open item is in
+`signoff/pending` with its figure.
 
 ## Flow
 
@@ -72,7 +73,7 @@ figure.
 |---|---|
 | `make synth`, `floorplan`, `place` | OpenROAD-flow-scripts stages, each redone only when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `finish` | clock tree, global route, detailed route, fill and GDS; `DRT_LAST_ITERATION=N` stops the router after pass N |
-| `make eco` | timing ECO on the routed database with its extraction (`flow/eco.tcl`), then the M8 and M9 mesh at 5.4 um (`flow/power_mesh.tcl`), final report and GDS; its `6_final` is the design's final database |
+| `make eco` | timing ECO on the routed database with its extraction (`flow/eco.tcl`: repair, legalization of the changed cells, pass-by-pass route of the changed nets), then the M8 and M9 mesh at 5.4 um (`flow/power_mesh.tcl`), final report and GDS; its `6_final` is the design's final database |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
 | `make timing`, `congestion`, `picture` | placed timing at 980 and 940 ps, a global-route estimate, the layout picture |
 | `make signoff` | every stage to the GDS and the ECO, then `signoff run` and the own scripts below on the final database |
