@@ -147,15 +147,34 @@ Setup got worse. The worst path now runs through a buffer that the ECO itself ma
                                         -0.0535   slack (VIOLATED)
 
 ``wire26441`` is a long-wire buffer of the slew repair; it drives 36 loads, and at the far end the slew is 380
-ps (``place12955/A`` is the worst TT and FF slew pin). The repair read the extraction for the nets that
-existed, but a net that it created has no extracted wire, so it judged new nets by their pins alone. Once
-they were routed, they came out slower. The single hold miss at FF (-1.9 ps into an SRAM write-data pin) has
-the same origin or comes from the reroutes of the violation-driven passes; it was not separated. The worst
-SS slew pins, ``operations/_10530_/Y`` and four other AO21 and NOR drivers of queue_macro[1]'s write data,
-are as in run 07: the ECO did not change them.
+ps (``place12955/A`` is the worst TT and FF slew pin). The single hold miss at FF (-1.9 ps into an SRAM
+write-data pin) was not traced to a cause: the hold margin of the repair (5 ps) or the reroutes of the
+violation-driven passes. The worst SS slew pins, ``operations/_10530_/Y`` and four other AO21 and NOR drivers
+of queue_macro[1]'s write data, are as in run 07: the ECO did not change them.
 
-The remedy is a second round on this database, where the round-one nets now have extracted wires. It has
-not run: with the route at 1.5 hours and a sign-off at one hour, it did not fit in the session.
+Why the repair missed them
+--------------------------
+
+A repair-only copy of the ECO script (load, timing set-up and repair, no write, no route) was run on run 08's
+final database on cores 8 to 14, twice:
+
+- With the extraction read as in ``flow/eco.tcl``, it reproduces the sign-off (-53.5 ps, hold -1.9 ps,
+  TNS -984.5 ps). The resizer then warns ``EST-0027 no estimated parasitics. Using wire load models``
+  before each repair: a net that it examines or changes is judged without its extracted wire. The net of
+  ``operations/_10530_`` is one load, a fakeregfile write-data pin 130 um away (5.0 fF of pin, 32.9 fF of
+  wire), so by pins alone it has no slew problem. The second round's repair on this database inserted 4
+  buffers on 5 nets, resized 21 cells and added one hold buffer, reaching +20.1 ps and hold +5.3 ps on its own
+  estimate, and still left the nine slew pins of the operations drivers and ``scan_out_buffer_14`` over the
+  limit by the extraction. Run again as it stands, a second round would repeat both faults.
+- With global-route parasitics in place of the extraction (``estimate_parasitics -global_routing`` on the
+  guides stored in the database), the estimate read -15.4 ps, hold -7.4 ps and TNS -116.9 ps: 38 ps
+  optimistic on setup against the extraction. ``global_route -start_incremental`` after that estimate stopped
+  with ``EST-0104 inconsistent parasitics state``, so the repair did not run in this form.
+
+So the next round needs one parasitic source for the whole repair: either global-route parasitics with a
+setup margin that covers the 38 ps, or the extraction with the slew misses of the extracted view fixed by a
+scripted step of its own (drivers sized up, or buffers at the far end of the long macro-data wires) before
+the resizer runs. Neither has been written or run.
 
 Own checks on the final database
 --------------------------------

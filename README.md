@@ -56,9 +56,10 @@ Not signed off. Run 08 is the first ECO round (`make eco`) on run 07's fully rou
 LVS, the static drop (1.78% and 1.76% with the M8 and M9 mesh at 5.4 um), equivalence, the RTL comparison,
 crossings, gate simulation, clocks, power and the mutant score pass. Open: setup at SS by 53.5 ps on 65
 endpoints, hold at FF by 1.9 ps on one SRAM write-data pin, and 23 pins over the slew limit at SS (250 before
-the round). The round's slew and setup repair read the extraction of the existing nets but had no wires for
-the nets that it created, and one of these, a long-wire buffer with 36 loads, now carries the worst path. A
-second round on run 08's database, where those nets are extracted, is the next step; it has not run. Scan shift
+the round). The round's repair judged every net that it examined or created by its pins alone (the resizer
+uses wire load models when no estimate is loaded, EST-0027), so it missed the long SRAM write-data wires and
+built a long-wire buffer with 36 loads that now carries the worst path. The next round needs one parasitic
+source for the whole repair (see the run record); it has not been written or run. Scan shift
 through all 16 chains and the four-state simulation pass on the final netlist.
 
 The ECO's router runs pass by pass: one incremental pass for the nets without wires, then passes only where
