@@ -168,11 +168,14 @@ final database on cores 8 to 14, twice:
   limit by the extraction. Run again as it stands, a second round would repeat both faults.
 - With global-route parasitics in place of the extraction (``estimate_parasitics -global_routing`` on the
   guides stored in the database), the estimate read -15.4 ps, hold -7.4 ps and TNS -116.9 ps: 38 ps
-  optimistic on setup against the extraction. ``global_route -start_incremental`` after that estimate stopped
-  with ``EST-0104 inconsistent parasitics state``, so the repair did not run in this form.
+  optimistic on setup against the extraction. The repair did not run in this form: with
+  ``global_route -start_incremental`` after the estimate it stopped on ``EST-0104 inconsistent parasitics
+  state``; with the estimate taken after the fillers were removed and no incremental start, ``repair_design``
+  stopped on ``RSZ-0074`` (the stored guides of ``packer/merge/net12431`` reach 15 of its 16 pins). This
+  source would need a fresh global route of the block first.
 
-So the next round needs one parasitic source for the whole repair: either global-route parasitics with a
-setup margin that covers the 38 ps, or the extraction with the slew misses of the extracted view fixed by a
+So the next round needs one parasitic source for the whole repair: either global-route parasitics from a
+fresh global route with a setup margin that covers the 38 ps, or the extraction with the slew misses of the extracted view fixed by a
 scripted step of its own (drivers sized up, or buffers at the far end of the long macro-data wires) before
 the resizer runs. Neither has been written or run.
 
