@@ -5,7 +5,8 @@ Run 08: first ECO round on the routed database, new mesh
 Command: ``make eco`` at commit d989a02, on run 07's final database (``base/6_final``), eight threads on
 cores 0 to 7, then ``signoff run signoff/gather_engine.toml -j 8 --record --out build/signoff/run08`` on the
 ECO's ``eco/6_final`` (1 hour 3 minutes). The own scripts (``make targets``, ``scan-shift``,
-``fourstate-final``, ``clock-report``, ``timing-final``) ran on cores 8 to 14 beside the sign-off. The ECO
+``fourstate-final``, ``clock-report``) ran on cores 8 to 14 beside the sign-off, and ``timing-final`` on
+cores 0 to 7 (its own pinning) while the sign-off ran. The ECO
 stage took two hours from start to GDS.
 
 Repair
