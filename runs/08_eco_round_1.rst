@@ -172,11 +172,12 @@ final database on cores 8 to 14, twice:
   optimistic on setup against the extraction. The repair did not run in this form: with
   ``global_route -start_incremental`` after the estimate it stopped on ``EST-0104 inconsistent parasitics
   state``; with the estimate taken after the fillers were removed and no incremental start, ``repair_design``
-  stopped on ``RSZ-0074`` (the stored guides of ``packer/merge/net12431`` reach 15 of its 16 pins). This
-  source would need a fresh global route of the block first.
+  stopped on ``RSZ-0074`` (the stored guides of ``packer/merge/net12431`` reach 15 of its 16 pins). After a
+  fresh ``global_route`` of the whole block the estimate was the same and ``repair_design`` stopped on the same
+  net and message, so this source does not serve as it stands.
 
-So the next round needs one parasitic source for the whole repair: either global-route parasitics from a
-fresh global route with a setup margin that covers the 38 ps, or the extraction with the slew misses of the extracted view fixed by a
+So the next round needs one parasitic source for the whole repair: either global-route parasitics with a setup
+margin that covers the 38 ps, once the RSZ-0074 net is understood, or the extraction with the slew misses of the extracted view fixed by a
 scripted step of its own (drivers sized up, or buffers at the far end of the long macro-data wires) before
 the resizer runs. Neither has been written or run.
 
