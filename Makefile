@@ -20,10 +20,13 @@ ORFS = taskset -c 0-7 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Stage keys
 # A stage runs again only when the content of its inputs or its settings changes, so the
-# keys hold hashes and are rewritten only when these differ.
+# keys hold hashes and are rewritten only when these differ. Lines that begin with '#' (comments
+# of Tcl, make and SDC) do not count, so a corrected comment does not cost a rebuild.
 define stage_key
 	@mkdir -p $(STAMPS) $(REPORTS)
-	@(sha1sum $(1); echo '$(2)') > $@.new
+	@(for f in $(1); do [ -f $$f ] || { echo "stage key: $$f is missing" >&2; exit 1; }; \
+		printf '%s  %s\n' "$$(sed '/^[[:space:]]*#/d' $$f | sha1sum | cut -d' ' -f1)" "$$f"; \
+		done; echo '$(2)') > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -71,7 +74,7 @@ $(STAMPS)/place.done: $(STAMPS)/place.key $(STAMPS)/floorplan.done
 # Clock tree, routing and the final database
 CTS_INPUTS := $(STAMPS)/place.key flow/config.mk flow/cts_pre.tcl flow/cts_post.tcl flow/cts_balance.tcl \
 	flow/cts_scan_split.tcl
-ROUTE_INPUTS := $(STAMPS)/cts.key flow/config.mk flow/grt_pre.tcl
+ROUTE_INPUTS := $(STAMPS)/cts.key flow/config.mk flow/grt_pre.tcl flow/grt_post.tcl flow/connect_supplies.tcl
 DETAIL_INPUTS := $(STAMPS)/route.key flow/detail_route_post.tcl
 FINISH_INPUTS := $(STAMPS)/detail.key flow/config.mk flow/final_layers.tcl
 BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints/func.sdc
@@ -81,6 +84,16 @@ BACKEND = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' PROJECT_SDC=$(CURDIR)/constraints
 # after detailed routing stays. Set here rather than in the configuration, whose content keys
 # every stage.
 ROUTE_SETTINGS := SKIP_ANTENNA_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_pre.tcl
+# Repair margins, from how far each estimate read optimistic against the next one. After the
+# tree, placement parasitics read +0.3 ps where global routing then read -54.3 ps (run 06);
+# global-route parasitics read +0.1 ps where the full route's extraction read -44.2 ps, and
+# hold +10.0 ps where it read +2.3 ps at FF (run 07). The slowest data pin read 490 ps
+# extracted on a net that global routing had left within 320 ps (run 08), 1.53 times its
+# estimate, so the global-route repair aims at 65% of the slew limit.
+CTS_SETTINGS := SETUP_SLACK_MARGIN=50
+# The global-route repair runs in flow/grt_post.tcl in place of the flow's own.
+ROUTE_SETTINGS += SETUP_SLACK_MARGIN=45 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=35 CAP_MARGIN=20 \
+	SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/grt_post.tcl
 DETAIL_SETTINGS := SKIP_ANTENNA_REPAIR_POST_DRT=1 POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_post.tcl
 # The router runs to the end unless DRT_LAST_ITERATION is given (0 is its first pass), for a
 # database whose later checks are wanted before a full route fits in the time at hand.
@@ -90,7 +103,7 @@ DETAIL_SETTINGS += DETAILED_ROUTE_END_ITERATION=$(DRT_LAST_ITERATION)
 endif
 
 $(STAMPS)/cts.key: $(STAMPS)/place.key FORCE
-	$(call stage_key,$(CTS_INPUTS),$(DONT_USE))
+	$(call stage_key,$(CTS_INPUTS),$(DONT_USE) $(CTS_SETTINGS))
 $(STAMPS)/route.key: $(STAMPS)/cts.key FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE) $(ROUTE_SETTINGS))
 $(STAMPS)/detail.key: $(STAMPS)/route.key FORCE
@@ -107,7 +120,7 @@ finish: $(STAMPS)/finish.done
 $(STAMPS)/cts.done: $(STAMPS)/cts.key $(STAMPS)/place.done
 	@rm -f $@
 	$(BACKEND) clean_cts
-	$(BACKEND) do-cts
+	$(BACKEND) $(CTS_SETTINGS) do-cts
 	@touch $@
 
 $(STAMPS)/grt.done: $(STAMPS)/route.key $(STAMPS)/cts.done

@@ -110,12 +110,24 @@ source $::env(PROJECT_SDC)
 write_db $::env(RESULTS_DIR)/4_0_tree.odb
 
 # Repair at both corners
+# Setup is repaired to the stage's setup margin first, which is there for the optimism of
+# placement parasitics. The inputs that hold repair must pad on shared nets are then split off
+# (flow/cts_scan_split.tcl), on the netlist that the setup repair left, and hold repair keeps
+# setup only at or above zero, since the hold margin binds and the setup margin is an estimate's
+# allowance. In run 09 hold repair sat at -9.2 ps on cache/gen_bank[4] wd_in[12] for about
+# 4,000 of its 6,000 iterations: that input's last gate is shared by the setup path at SS and the
+# hold path at FF, and delay cells cost 2.4 times as much at SS as they gain at FF (a probe on the
+# tree database: two cells take hold from -31.3 to -0.6 ps and setup from +98.0 to +24.0 ps). It
+# converged there with 1,877 hold buffers. The cap on hold buffers (5% of the instances) bounds
+# such a repair; it was not reached.
 # The HB delay cells are freed for hold repair alone, since each takes the place of several
 # buffers on the port and scan paths.
+estimate_parasitics -placement
+repair_timing_helper -setup
 source $::env(PROJECT_ROOT)/flow/cts_scan_split.tcl
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+repair_timing_helper -hold -setup_margin 0 -max_buffer_percent 5
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_connect

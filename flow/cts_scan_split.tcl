@@ -27,6 +27,8 @@ puts "cts_scan_split: $split scan inputs given a buffer of their own"
 # net. Hold repair then stalled at -13.7 ps on such a net (cache bank 4, wd_in[42]) because a
 # buffer at its driver would slow the other banks' setup. Each macro input that misses hold
 # on a shared net gets a buffer of its own, as the scan inputs do.
+# Repair pads up to the hold margin, so an input inside the margin is split too: in run 09,
+# judged at zero, wd_in[12] of cache bank 4 stalled hold repair at -9.2 ps.
 set split_macro 0
 foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
@@ -36,7 +38,7 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ fake*" *] {
             continue
         }
         set slack [get_property $pin slack_min]
-        if {![string is double -strict $slack] || $slack >= 0} {
+        if {![string is double -strict $slack] || $slack >= $::env(HOLD_SLACK_MARGIN)} {
             continue
         }
         incr split_macro

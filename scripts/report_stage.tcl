@@ -1,5 +1,5 @@
-# Setup and hold of a database after the clock tree, both corners, with placement parasitics or,
-# given REPORT_SPEF, extracted ones. Run with REPORT_ODB, and CORE_PERIOD for another clock than 980 ps.
+# Setup and hold of a database after the clock tree, both corners, with placement parasitics,
+# global-route ones (REPORT_PARASITICS=global_route) or, given REPORT_SPEF, extracted ones. Run with REPORT_ODB, and CORE_PERIOD for another clock than 980 ps.
 
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 define_corners slow fast
@@ -14,11 +14,16 @@ foreach corner {slow fast} library_corner {SS FF} {
 read_db $::env(REPORT_ODB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_wire_rc -clock -layer M5
-# A routed database is read with its extracted parasitics (REPORT_SPEF), once for each corner.
+# A routed database is read with its extracted parasitics (REPORT_SPEF), once for each corner,
+# and a globally routed one with global-route parasitics when REPORT_PARASITICS is global_route.
 if {[info exists ::env(REPORT_SPEF)]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(REPORT_SPEF)
     }
+} elseif {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) eq "global_route"} {
+    estimate_parasitics -global_routing
+} elseif {[info exists ::env(REPORT_PARASITICS)] && $::env(REPORT_PARASITICS) ne "placement"} {
+    error "report_stage: REPORT_PARASITICS is placement or global_route, not $::env(REPORT_PARASITICS)"
 } else {
     estimate_parasitics -placement
 }
@@ -41,3 +46,7 @@ foreach corner {slow fast} {
     report_checks -path_delay max -scenes $corner -digits 1 -format full_clock_expanded
     report_checks -path_delay min -scenes $corner -digits 1 -format full_clock_expanded
 }
+
+# Pins over the slew limit, over both corners, and the worst of them
+puts "slew violators [sta::max_slew_violation_count]"
+report_check_types -max_slew
