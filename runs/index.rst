@@ -83,3 +83,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - 0 (four ECO passes)
      - 112,462 cells
+   * - :doc:`09 <09_repair_margins>`
+     - rebuild from an empty build folder with repair margins; global route
+     - +27.9 ps (global-route estimate, margin 45 ps)
+     - 0
+     - +7.5 ps (estimate)
+     - none
+     - not run
+     - 114,065 cells

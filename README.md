@@ -62,6 +62,14 @@ built a long-wire buffer with 36 loads that now carries the worst path. The next
 source for the whole repair (see the run record); it has not been written or run. Scan shift
 through all 16 chains and the four-state simulation pass on the final netlist.
 
+Run 09 (`runs/09_repair_margins.rst`) rebuilt the flow from an empty build folder on a new machine: the
+placement came out as run 02's to the digit. The tree and global routing now repair with margins that runs 06
+to 08 measured between each estimate and the next (setup 50 ps after the tree, setup 45 ps, hold 15 ps and
+slew at 65% of the limit after global routing; hold repair keeps setup at or above zero). After global routing
+its estimate reads setup +27.9 ps and hold +7.5 ps at 980 ps, and -12.1 ps at 940 ps, against +0.1 ps, +10.0
+ps and -39.6 ps in run 06. Its detailed route, ECO and sign-off have not run, so the figures above are still
+run 08's.
+
 The ECO's router runs pass by pass: one incremental pass for the nets without wires, then passes only where
 violations are left (about 1.5 hours on this block, since the router's own checker finds some 1,700 markers
 over the whole untouched route after a fresh read, which the sign-off's deck does not). The block is about
@@ -73,7 +81,7 @@ twice the planned instance count at NFRAG = 4 (see the specification, Synthesize
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | OpenROAD-flow-scripts stages, each redone only when the content of its inputs changes |
-| `make cts`, `grt`, `route`, `finish` | clock tree, global route, detailed route, fill and GDS; `DRT_LAST_ITERATION=N` stops the router after pass N |
+| `make cts`, `grt`, `route`, `finish` | clock tree, global route, detailed route, fill and GDS; the tree and global route repair with the margins of `CTS_SETTINGS` and `ROUTE_SETTINGS`, the latter in `flow/grt_post.tcl`; `DRT_LAST_ITERATION=N` stops the router after pass N |
 | `make eco` | timing ECO on the routed database with its extraction (`flow/eco.tcl`: repair, legalization of the changed cells, pass-by-pass route of the changed nets), then the M8 and M9 mesh at 5.4 um (`flow/power_mesh.tcl`), final report and GDS; its `6_final` is the design's final database |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
 | `make timing`, `congestion`, `picture` | placed timing at 980 and 940 ps, a global-route estimate, the layout picture |
