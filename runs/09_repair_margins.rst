@@ -5,7 +5,7 @@ Run 09: a rebuild from an empty build folder, with repair margins
 Commands: ``make place``, ``make cts`` and ``make grt`` from an empty build folder on a new machine, eight
 threads on cores 0 to 7. The probes of this record ran on cores 8 to 14. The run stops at global routing:
 detailed routing (about two hours here), the ECO and a sign-off run after it did not fit in the session, so
-this run has no sign-off figure.
+this run has no sign-off figure. The router's first passes were read (see below).
 
 What called for this run
 ------------------------
@@ -30,7 +30,7 @@ second ECO round that run 08 called for:
      - full route, extracted: -44.2 ps, hold +2.3 ps at FF
      - setup 45 ps and hold 15 ps at global route
    * - global-route parasitics (run 08's data pins)
-     - within 320 ps
+     - within 320 ps, where the repair left them
      - extracted: 490 ps on ``operations/_10530_/Y``, 1.53 times
      - slew aimed at 65% of the limit, capacitance at 80%
 
@@ -55,7 +55,9 @@ Clock tree
 shared nets (``flow/cts_scan_split.tcl``), then repairs hold with setup kept at or above zero, in place of
 one repair call for both. The split now takes macro inputs inside the hold margin, not only those below zero.
 
-The first three attempts were stopped in hold repair, where it sat at -9.2 ps on
+The first attempt repaired setup and hold in one call with the setup margin in force, the second in two
+calls, and the third also moved the split after the setup repair. All three were stopped in hold repair,
+where it sat at -9.2 ps on
 ``cache/gen_bank[4].bank/macro/wd_in[12]`` for thousands of iterations while its area grew (+1.6% to
 +2.3%), which read as a repair that would not end. A probe on the tree database (``4_0_tree.odb``, before any
 repair) shows why that input is hard: its last gate is shared by the setup path at SS and the hold path at
@@ -167,6 +169,28 @@ the result: 114,065 cells and 20 macros (FAIL against about 50,000; run 06 after
 
 .. image:: 09/global_route.png
    :alt: layout of run 09 after global routing
+
+Detailed routing, first passes
+------------------------------
+
+``make route DRT_LAST_ITERATION=1`` was started on this database to read the router's first passes
+against run 07's. The first pass left 36,791 violations in 31.5 minutes at 38.6 GB (run 07: 37,348 in 25.6
+minutes), most of them on M2 as before (end-of-line keep-out 10,764, recheck 8,956, shorts 2,003):
+
+::
+
+   [INFO DRT-0199]   Number of violations = 36791.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0    295      0    213      0     66      0     26      0
+   EOL                  0      0   1825      0    203      0    146      0     14      0      3      0      0
+   Metal Spacing       29      0    711      0   1661      0    504      0     90      0     24      0      2
+   Recheck             22      0   8956      0   5090      0    960      0    201      0     72      0      5
+   Short                0      5   2003     51    426     15    454     39    211     18    180      7     22
+   eolKeepOut           0      0  10764      0    715      0    679      0     66      0     18      0      0
+
+The second pass left 4,616 in 46.1 minutes, at a peak of 41.1 GB (run 07: 4,179 in 37.6 minutes), again
+mostly end-of-line keep-out on M2 (1,776). So the new netlist routes about as run 07's did, some 10% slower.
+The stage was stopped after these two passes, when the session ended; no routed database was kept.
 
 Other findings
 --------------
