@@ -51,7 +51,11 @@ foreach net [$block getNets] {
 source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+# Setup is repaired by sizing, Vt swap, pin swap and cloning, without new buffers: once the global
+# router holds the routed database's guides, the resizer builds a new buffer's tree from them, and
+# a net whose pins share one global-route cell has no such tree (RSZ-0074 stops the repair; seen
+# on the flow's gcd example for this kit).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -skip_buffering -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
