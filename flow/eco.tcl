@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Clocks and parasitics
-# Nets that the repair creates or changes have no wire load until they are extracted again,
-# so the repair leaves margins.
+# The repair reads the final extraction. A net that it creates or changes loses its extracted
+# wire, and is then estimated from its pins' placement (see Repair below); the estimate differs
+# from the extraction that follows, so the repair leaves margins.
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
@@ -50,6 +51,13 @@ foreach net [$block getNets] {
 # Buffers that the flow placed (scan splits, SRAM clock buffers) must stay, so none is removed.
 source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
 global_route -start_incremental
+# Without a source of estimates, the resizer judges every net that it changes by its pins alone
+# (EST-0027, no wire), which made run 08's round build a long-wire buffer with 36 loads and 380 ps
+# of slew. With placement as the source, set after the extraction is read, the nets left as they
+# are keep their extracted wires and each changed net is estimated again. On the flow's gcd
+# example a net whose load the repair resized read 0 fF of wire without it and 0.142 fF with it
+# (0.109 fF extracted).
+est::set_parasitics_src placement
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup is repaired by sizing, Vt swap, pin swap and cloning, without new buffers: once the global
 # router holds the routed database's guides, the resizer builds a new buffer's tree from them, and
@@ -59,6 +67,11 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+puts "eco: after the repair, on the extraction and the changed nets' estimates:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "eco: [sta::max_slew_violation_count] pins over the slew limit"
 
 # Legalize the new and resized cells alone
 set held {}
