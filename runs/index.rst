@@ -91,3 +91,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - not run
      - 114,065 cells
+   * - :doc:`10 <10_full_pass>`
+     - full route of run 09, ECO round with one estimate source, 5.4 um mesh, GDS; whole sign-off
+     - +21.2 ps (sign-off, extracted)
+     - 0
+     - +6.9 ps
+     - none
+     - 0 (six passes; ECO two passes)
+     - 114,066 cells
