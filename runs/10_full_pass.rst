@@ -158,8 +158,10 @@ power, parasitics, corners, ir, macros, mutants, rtl, clocks) pass as in run 08.
 that nets with a non-default rule are held to the LEF's spacing, not to that rule's, so it does not see
 whether the lifted rules were kept where the ECO's passes rerouted a clock net.
 
-``signoff run --only slack,electrical --out build/signoff/run10_slack`` was started after the row was removed;
-see the closing lines of this record for its verdict.
+``signoff run signoff/gather_engine.toml --only slack,electrical -j 8 --out build/signoff/run10_slack``, run
+after the row was removed on the same database (8 minutes), read: ``PASS slack 42 of 42 items``, ``electrical``
+open on the eight slew pins, verdict ``SIGNOFF PARTIAL`` since the other groups were left out. The whole run
+was not repeated.
 
 Slew at SS
 ----------
