@@ -228,7 +228,7 @@ endef
 views: views-base views-eco
 
 views-base: postroute
-	$(call write_views,base,$(FINAL),980)
+	$(call write_views,base,$(POSTROUTE_RESULTS)/6_final,980)
 
 views-eco: eco
 	$(call write_views,eco,$(ECO_RESULTS)/6_final,940)
@@ -258,14 +258,6 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py $(PLACED) | tee $(REPORTS)/check_floorplan.txt
 
-# Targets that the sign-off command does not measure
-# It starts no stage of the flow, so a database that is not built yet fails the check.
-.PHONY: targets
-targets:
-	@mkdir -p $(REPORTS)
-	python3 scripts/check_targets.py --final $(FINAL).odb --floorplan $(RESULTS)/2_floorplan.odb \
-		| tee $(REPORTS)/targets.txt
-
 # Flow through placement, then its checks, all of which run and any of which fails the target
 ci-flow:
 	@start=$$(date +%s); status=0; \
@@ -290,7 +282,8 @@ timing: place
 PYTHON_EXE ?= python3
 .PHONY: floorplan-picture targets-test
 floorplan-picture:
-	$(PYTHON_EXE) scripts/floorplan_picture.py $(FINAL).def $(REPORTS)/floorplan.png | tee $(REPORTS)/floorplan_units.txt
+	@mkdir -p $(OWN)
+	$(PYTHON_EXE) scripts/floorplan_picture.py $(FINAL).def $(OWN)/floorplan.png | tee $(OWN)/floorplan_units.txt
 
 # The target check on bad inputs, made from the placed database
 targets-test: place
@@ -301,15 +294,27 @@ picture: place
 		XDG_RUNTIME_DIR=/tmp/runtime-$$USER openroad -no_init -exit $(CURDIR)/scripts/layout_picture.tcl
 
 # Whole sign-off
-# Rebuilds every stage to the GDS when its inputs changed, then runs the command and the
-# project's own scripts on the routed design. All of them run, and any failure fails the target.
+# Rebuilds every stage to the base and the ECO database when its inputs changed, then runs both
+# sign-offs side by side (seven threads each; the detailed routes of both stages are over by
+# then, so no router runs beside them), the frozen-structure check, the views, and the project's
+# own scripts on each database. All of them run, and any failure fails the target.
+# DB selects the database of the own scripts: base (A0) or eco (B0).
+DB ?= base
+ifeq ($(DB),eco)
+FINAL := $(ECO_RESULTS)/6_final
+else ifeq ($(DB),base)
 FINAL := $(POSTROUTE_RESULTS)/6_final
+else
+$(error DB is base or eco, not $(DB))
+endif
+OWN := $(REPORTS)/$(DB)
 LOGIC_LIBS := $(filter-out %fakeram_256x64.lib %fakeregfile_128x64.lib %fakeregfile_64x64.lib,$(SLOW_LIBS))
 
-.PHONY: signoff scan-shift fourstate-final clock-report timing-final
-# Final timing at the A0 clock and, for the B0 headroom, at 940 ps, with the final extraction
+.PHONY: signoff own-scripts targets scan-shift fourstate-final clock-report timing-final
+# Final timing at the A0 clock and at 940 ps, with the final extraction
 timing-final:
-	cd $(REPORTS) && for period in 980 940; do \
+	@mkdir -p $(OWN)
+	cd $(OWN) && for period in 980 940; do \
 		CORE_PERIOD=$$period REPORT_ODB=$(FINAL).odb REPORT_SPEF=$(FINAL).spef FLOW_HOME=$(FLOW_HOME) \
 		taskset -c 0-7 openroad -no_init -threads 8 -exit $(CURDIR)/scripts/report_stage.tcl > timing_final_$$period.txt \
 		&& grep -E '^(core_clk|corner)' timing_final_$$period.txt; done
@@ -317,36 +322,51 @@ timing-final:
 # Setup slack at 940 ps over the crossbar and all core_clk endpoints, for planning the B0 rounds
 .PHONY: b0-headroom
 b0-headroom:
-	@mkdir -p $(REPORTS)
-	cd $(REPORTS) && REPORT_ODB=$(FINAL).odb REPORT_SPEF=$(FINAL).spef FLOW_HOME=$(FLOW_HOME) \
+	@mkdir -p $(OWN)
+	cd $(OWN) && REPORT_ODB=$(FINAL).odb REPORT_SPEF=$(FINAL).spef FLOW_HOME=$(FLOW_HOME) \
 		taskset -c 0-7 openroad -no_init -threads 8 -exit $(CURDIR)/scripts/b0_headroom.tcl > b0_headroom.txt; \
 		status=$$?; grep '^b0_headroom' b0_headroom.txt; exit $$status
 
-signoff: postroute eco
-	@status=0; \
-	signoff run signoff/gather_engine.toml -j 8 --out build/signoff/full || status=1; \
-	signoff run signoff/gather_engine_eco.toml -j 8 --out build/signoff/eco || status=1; \
-	$(MAKE) --no-print-directory check-frozen || status=1; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory targets || status=1; \
-	$(MAKE) --no-print-directory scan-shift || status=1; \
-	$(MAKE) --no-print-directory fourstate-final || status=1; \
-	$(MAKE) --no-print-directory clock-report || status=1; \
-	$(MAKE) --no-print-directory timing-final || status=1; \
-	echo "signoff: status $$status"; exit $$status
+# Placed instances, starting utilization and SLVT share
+# It starts no stage of the flow, so a database that is not built yet fails the check.
+targets:
+	@mkdir -p $(OWN)
+	python3 scripts/check_targets.py --final $(FINAL).odb --floorplan $(RESULTS)/2_floorplan.odb \
+		| tee $(OWN)/targets.txt
 
 scan-shift:
-	python3 scripts/scan_shift_sim.py $(FINAL).v --chains $(REPORTS)/scan_chains.txt --work build/dft_sim_final \
-		| tee $(REPORTS)/scan_shift.txt
+	@mkdir -p $(OWN)
+	python3 scripts/scan_shift_sim.py $(FINAL).v --chains $(REPORTS)/scan_chains.txt --work build/dft_sim_$(DB) \
+		| tee $(OWN)/scan_shift.txt
 
 fourstate-final:
-	python3 scripts/fourstate_sim.py --netlist $(FINAL).v --liberty $(LOGIC_LIBS) --out build/fourstate_final \
-		| tee $(REPORTS)/fourstate_final.txt
+	@mkdir -p $(OWN)
+	python3 scripts/fourstate_sim.py --netlist $(FINAL).v --liberty $(LOGIC_LIBS) --out build/fourstate_$(DB) \
+		| tee $(OWN)/fourstate_final.txt
 
 clock-report:
+	@mkdir -p $(OWN)
 	python3 scripts/clock_report.py $(FINAL).odb --spef $(FINAL).spef \
-		$(FINAL).spef --work build/clock_report \
-		| tee $(REPORTS)/clock_report.txt
+		$(FINAL).spef --work build/clock_report_$(DB) \
+		| tee $(OWN)/clock_report.txt
+
+# The own scripts on one database; all of them run, and any failure fails the target
+own-scripts:
+	@status=0; for step in targets scan-shift fourstate-final clock-report timing-final b0-headroom; do \
+		$(MAKE) --no-print-directory DB=$(DB) $$step || { echo "own-scripts: $$step failed on $(DB)"; status=1; }; \
+	done; exit $$status
+
+signoff: postroute eco
+	@status=0; mkdir -p $(REPORTS); \
+	signoff run signoff/gather_engine.toml -j 7 --out build/signoff/full > $(REPORTS)/signoff_base.txt 2>&1 & base=$$!; \
+	signoff run signoff/gather_engine_eco.toml -j 7 --out build/signoff/eco > $(REPORTS)/signoff_eco.txt 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	tail -3 $(REPORTS)/signoff_base.txt $(REPORTS)/signoff_eco.txt; \
+	$(MAKE) --no-print-directory check-frozen || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory DB=base own-scripts || status=1; \
+	$(MAKE) --no-print-directory DB=eco own-scripts || status=1; \
+	echo "signoff: status $$status"; exit $$status
 
 # Checks on every landing
 .PHONY: ci cases

@@ -79,7 +79,8 @@ specification, Synthesized size). Every open item is in `signoff/pending` with i
 | `make views` | hand-off views of both databases in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode; listed in `doc/views.rst`) |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
 | `make timing`, `congestion`, `picture` | placed timing at 980 and 940 ps, a global-route estimate, the layout picture |
-| `make signoff` | every stage to the base and the ECO database, both sign-offs, the frozen-structure check, the views and the own scripts below |
+| `make signoff` | every stage to the base and the ECO database, then both sign-offs side by side (seven threads each), the frozen-structure check, the views and the own scripts below on each database |
+| `make own-scripts DB=base` or `DB=eco` | the own scripts below on one database, reports in `build/reports/base` or `build/reports/eco`; each of them takes `DB` too (base by default) |
 | `make targets` | placed instances, starting utilization and SLVT share (`scripts/check_targets.py`); `make targets-test` shows the check failing on bad inputs |
 | `make floorplan-picture` | picture of the final database by unit, with macros and pins and without routing (`scripts/floorplan_picture.py`, klayout through `$PYTHON_EXE`) |
 | `make scan-shift`, `fourstate-final` | scan shift through every chain and the four-state simulation, on the routed netlist |
