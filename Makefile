@@ -347,7 +347,7 @@ fourstate-final:
 clock-report:
 	@mkdir -p $(OWN)
 	python3 scripts/clock_report.py $(FINAL).odb --spef $(FINAL).spef \
-		$(FINAL).spef --work build/clock_report_$(DB) \
+		--work build/clock_report_$(DB) \
 		| tee $(OWN)/clock_report.txt
 
 # The own scripts on one database; all of them run, and any failure fails the target

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Clock insertion delay and skew of core_clk and apb_clk at the slow and fast corners."""
+"""Clock insertion delay and skew of core_clk and apb_clk at the slow, typical and fast corners."""
 
 import argparse
 import os
@@ -11,7 +11,7 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 CLOCKS = ("core_clk", "apb_clk")
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "typical", "fast")
 
 SINKS = re.compile(r"^sinks (\w+) (\d+) (\d+)$", re.MULTILINE)
 LATENCY = re.compile(r"^Clock (\w+)\s*\nrise -> rise\s*\n.*?^\s*(-?[\d.]+)\s+(-?[\d.]+) latency\s*\n\s*(-?[\d.]+) skew",
@@ -32,7 +32,8 @@ def run_corner(arguments, corner, work):
     environment = dict(os.environ, FLOW_HOME=FLOW_HOME, CLOCK_CORNER=corner, CLOCK_REPORT=str(report),
                        CLOCK_DATABASE=str(arguments.database.resolve()), CLOCK_SDC=str(arguments.sdc.resolve()))
     if arguments.spef:
-        environment["CLOCK_SPEF"] = str(arguments.spef[CORNERS.index(corner)].resolve())
+        spef = arguments.spef[0] if len(arguments.spef) == 1 else arguments.spef[CORNERS.index(corner)]
+        environment["CLOCK_SPEF"] = str(spef.resolve())
     log = work / f"clock_{corner}.log"
     with log.open("w") as output:
         result = subprocess.run(["taskset", "-c", arguments.cores, "openroad", "-no_init", "-exit", "-threads", "3",
@@ -74,11 +75,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("database", type=Path, help="database after clock tree synthesis")
     parser.add_argument("--sdc", type=Path, default=PROJECT / "constraints/func.sdc")
-    parser.add_argument("--spef", type=Path, nargs=2, metavar=("SLOW", "FAST"),
-                        help="extracted parasitics of each corner; without them, estimated from placement")
+    parser.add_argument("--spef", type=Path, nargs="+", metavar="SPEF",
+                        help="extracted parasitics, one file for every corner or one for each corner (slow, typical, fast); without them, estimated from placement")
     parser.add_argument("--work", type=Path, default=PROJECT / "build/dft_clock")
     parser.add_argument("--cores", default="12-14")
     arguments = parser.parse_args()
+    if arguments.spef and len(arguments.spef) not in (1, len(CORNERS)):
+        fail(f"--spef takes one file for every corner or one for each of {', '.join(CORNERS)}")
 
     for path in [arguments.database, arguments.sdc] + list(arguments.spef or []):
         if not path.exists():

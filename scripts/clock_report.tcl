@@ -2,7 +2,7 @@
 
 set corner $::env(CLOCK_CORNER)
 set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set library_corner [dict get {slow SS fast FF} $corner]
+set library_corner [dict get {slow SS typical TT fast FF} $corner]
 foreach library [glob $library_dir/asap7sc7p5t_*_{LVT,SLVT,RVT}_${library_corner}_*.lib*] {
     read_liberty $library
 }

@@ -84,7 +84,7 @@ specification, Synthesized size). Every open item is in `signoff/pending` with i
 | `make targets` | placed instances, starting utilization and SLVT share (`scripts/check_targets.py`); `make targets-test` shows the check failing on bad inputs |
 | `make floorplan-picture` | picture of the final database by unit, with macros and pins and without routing (`scripts/floorplan_picture.py`, klayout through `$PYTHON_EXE`) |
 | `make scan-shift`, `fourstate-final` | scan shift through every chain and the four-state simulation, on the routed netlist |
-| `make clock-report` | insertion delay and skew over every register and macro clock pin at SS and FF |
+| `make clock-report` | insertion delay and skew over every register and macro clock pin at SS, TT and FF |
 | `make timing-final` | setup and hold at SS and FF with the final extraction, at 980 and 940 ps |
 | `make b0-headroom` | setup slack histogram at 940 ps over the crossbar and all `core_clk` endpoints, failing paths' drivers and the SLVT share, for planning the B0 rounds (`scripts/b0_headroom.tcl`) |
 
