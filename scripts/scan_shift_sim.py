@@ -15,6 +15,8 @@ CHAINS = 16
 
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.MULTILINE | re.DOTALL)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+# An output port joined to an internal net: write_verilog gives it as an assign
+ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[^=\s]+)\s*=\s*(\\\S+\s|[^;\s]+)\s*;", re.MULTILINE)
 
 
 def fail(message):
@@ -74,6 +76,8 @@ def trace_chains(text, chains):
             flops[plain(name)] = pins
         if cell.startswith(("BUF", "HB")) and "A" in pins and "Y" in pins:
             drivers[pins["Y"]] = pins["A"]
+    for port, net in ASSIGN.findall(text):
+        drivers[plain(port)] = plain(net)
     scanned = set()
     for chain, entry in chains.items():
         order = entry["flops"]
