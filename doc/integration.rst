@@ -3,16 +3,17 @@ Integration notes
 =================
 
 The gather datatype engine is delivered to the chip as one flat hard block, ``gather_engine``, in ASAP7. The
-NIC places two of them, one per port. The die is 274.32 × 170.64 um and holds twenty SRAM macros and, in run 10,
-114,066 cells. Data flows from west to east. The host interface connects on the west edge, the packet builder
+NIC places two of them, one per port. The die is 274.32 × 170.64 um and holds twenty SRAM macros and, in run 11,
+115,013 cells. Data flows from west to east. The host interface connects on the west edge, the packet builder
 on the east edge, APB on the north edge, and clock, reset and scan come in on the south edge. Stepping A0 runs
-``core_clk`` at 980 ps and stepping B0 at 940 ps, from the same frozen database. Neither stepping is signed
-off yet (see `Steppings A0 and B0`_).
+``core_clk`` at 980 ps and stepping B0 at 940 ps, from the same frozen database. A0 is signed off
+(run 11) and B0 is not yet (see `Steppings A0 and B0`_).
 
 Ports, registers and their behaviour are specified in *Gather datatype engine interface*, and the internal
 design in *Gather datatype engine* (the specification). This note gives what the chip needs on top of them.
-Every figure names the run that made it. The last full run on record is run 10, whose final database is the
-A0 database. A rebuilt run replaces its figures.
+Every figure names the run that made it. Run 11's base database is the A0 database at netlist freeze. Figures
+that name run 10 were not measured again on it; the pins, their order and the grid were built by the same
+scripts in both runs.
 
 Pins
 ====
@@ -131,7 +132,7 @@ The constraints name as the reference the register clock pin nearest that mean a
 budget of 470 ps means that the data must reach the pin within 470 ps of the clock edge as it arrives at the
 block's registers. The chip meets these budgets when its tree delivers the clock to the neighbouring registers
 at the block's mean arrival in the table below. Sign-off holds the registers on port paths close to that
-mean. In run 10 they were within 26.6 ps of it at SS. The B0 budgets have the same outside delays at 940 ps,
+mean. In run 11 they were within 19.6 ps of it at SS. The B0 budgets have the same outside delays at 940 ps,
 so the block keeps 40 ps less inside.
 
 The two reset pins assert asynchronously. Their paths to the reset synchronizers and to the gates that force the
@@ -145,7 +146,7 @@ For balancing at the chip level, ``clk`` and ``pclk`` are sinks with the inserti
 and latest arrivals cover every register and macro clock pin (``make clock-report`` on the final extraction).
 The mean is the sign-off's mean arrival over the registers, which is the reference of the port budgets.
 
-.. list-table:: Clock insertion delay, run 10 (A0 database, final extraction)
+.. list-table:: Clock insertion delay, run 11 (A0 database, final extraction)
    :header-rows: 1
    :widths: 16 12 18 18 16 20
 
@@ -157,43 +158,43 @@ The mean is the sign-off's mean arrival over the registers, which is the referen
      - mean at registers (ps)
    * - ``core_clk``
      - SS
-     - 301.8
-     - 531.5
-     - 229.7
-     - 443.9
+     - 414.0
+     - 603.5
+     - 189.5
+     - 473.9
    * - ``core_clk``
      - TT
-     - not measured
-     - not measured
-     - not measured
-     - 334.7
+     - 309.6
+     - 461.8
+     - 152.2
+     - 357.6
    * - ``core_clk``
      - FF
-     - 189.6
-     - 331.6
-     - 142.0
-     - 274.0
+     - 251.6
+     - 383.1
+     - 131.5
+     - 292.7
    * - ``apb_clk``
      - SS
-     - 122.8
-     - 164.7
-     - 41.9
-     - 142.2
+     - 121.7
+     - 165.0
+     - 43.2
+     - 141.9
    * - ``apb_clk``
      - TT
-     - not measured
-     - not measured
-     - not measured
-     - 105.9
+     - 90.7
+     - 122.2
+     - 31.4
+     - 105.5
    * - ``apb_clk``
      - FF
-     - 74.3
-     - 97.9
-     - 23.6
-     - 85.4
+     - 73.3
+     - 98.0
+     - 24.7
+     - 85.1
 
 The B0 rounds hold every clock net and clock cell, so B0 keeps this tree. Its insertion delay has not been
-measured on a B0 database. Clock-pin slew inside the block was 46.6 ps at TT in run 10.
+measured on a B0 database. Clock-pin slew inside the block was 53.7 ps at TT in run 11.
 
 Supply and power
 ================
@@ -244,7 +245,7 @@ blocks every routing layer over it. The chip's grid connects to the M9 stripes f
 
 ``VDD`` and ``VSS`` stripes alternate 2.7 um apart on each layer, with 1.1 um between neighbours. Run 10 built
 this mesh on its routed database. From run 11 on it is built with the rest of the grid at the floorplan, at the
-same pitch and width.
+same pitch and width, so the A0 database carries it from the floorplan on.
 
 Static drop
 -----------
@@ -254,7 +255,7 @@ pins to the cells. The chip's grid adds its own drop from the bumps to those pin
 share on top of the block's 2%. Sign-off measures the drop with both nets fed at the M9 pins, at the power of
 the workload below.
 
-.. list-table:: Static drop (run 10 sign-off, TT)
+.. list-table:: Static drop (run 11 sign-off, TT)
    :header-rows: 1
    :widths: 20 20 20 20
 
@@ -277,7 +278,7 @@ Power
 Power was measured on the final netlist with its extraction, at TT, over the bench's sustained workload
 (contiguous 16-byte fragments at one output beat a cycle with ``tx_tready`` high, 1,595 ns at 980 ps).
 
-.. list-table:: Power on the workload (run 10 sign-off, TT, 980 ps)
+.. list-table:: Power on the workload (run 11 sign-off, TT, 980 ps)
    :header-rows: 1
    :widths: 50 20
 
@@ -286,13 +287,13 @@ Power was measured on the final netlist with its extraction, at TT, over the ben
    * - SRAM macros
      - 144.5 mW
    * - clock tree
-     - 17.1 mW
+     - 17.4 mW
    * - combinational cells
-     - 14.1 mW
+     - 14.2 mW
    * - sequential cells
      - 11.9 mW
    * - **total**
-     - **187.6 mW**
+     - **188.0 mW**
    * - of which leakage
      - 2.7 mW
 
@@ -364,7 +365,7 @@ Full scan uses sixteen chains, and no chain mixes clocks. Chain i runs from ``sc
 ``scan_out[i]``. Every flop except the reset synchronizers is a scan flop. The chains are stitched after
 placement, and the flow writes their order to ``build/reports/scan_chains.txt``.
 
-.. list-table:: Scan chains (run 10, ``make scan-shift`` on the final netlist)
+.. list-table:: Scan chains (run 11, ``make scan-shift`` on the final netlist)
    :header-rows: 1
    :widths: 20 20 20
 
@@ -381,7 +382,8 @@ placement, and the flow writes their order to ``build/reports/scan_chains.txt``.
      - ``apb_clk``
      - 113
 
-That is 11,760 scan flops. The shift simulation through all sixteen chains passed on run 10's final netlist.
+That is 11,760 scan flops. The shift simulation through all sixteen chains passed on run 11's final netlist
+(1,696 bits checked).
 No test patterns were generated, so fault coverage is not measured.
 
 Steppings A0 and B0
@@ -392,7 +394,7 @@ database. The rounds may only resize, swap Vt, buffer and move cells, on at most
 logic, ports, pins and their order, outline, macro placement, clock tree and power grid stay as in A0, so B0
 has the same footprint, pins and supply as A0. Only the timing views differ.
 
-.. list-table:: Steppings (run 10, final extraction)
+.. list-table:: Steppings (run 11, final extraction)
    :header-rows: 1
    :widths: 10 12 40 38
 
@@ -402,22 +404,22 @@ has the same footprint, pins and supply as A0. Only the timing views differ.
      - status
    * - A0
      - 980 ps
-     - setup +21.2 ps at SS and hold +6.9 ps at FF (sign-off), met at every corner in both modes
-     - not signed off, with the open items below
+     - setup +20.5 ps at SS and hold +5.0 ps at FF (sign-off), met at every corner in both modes
+     - ``SIGNOFF PASS`` (run 11, whole run and ``--release``)
    * - B0
      - 940 ps
-     - the A0 database read at 940 ps misses setup by 18.8 ps at SS (TNS -0.2 ns)
+     - the A0 database read at 940 ps misses setup by 19.5 ps at SS (TNS -1.17 ns, 171 endpoints)
      - not signed off, and no B0 round is on record
 
-B0 is not signed off yet. Until a B0 database passes its own sign-off at 940 ps, the chip should plan on A0's
-clock.
+A0 is signed off at 980 ps. B0 is not signed off yet. Until a B0 database passes its own sign-off at 940 ps,
+the chip should plan on A0's clock.
 
 Hand-off views
 ==============
 
 ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC by mode for both the A0
-and the B0 database, as described in *Hand-off views*. No run on record has written them yet, because run 10
-predates that target. The scan chain order is not among the views.
+and the B0 database, as described in *Hand-off views*. No run on record has written them yet: run 11 signed off
+the A0 database, and no B0 database exists yet. The scan chain order is not among the views.
 
 Known weaknesses and what was not run
 =====================================
@@ -429,18 +431,16 @@ Known weaknesses and what was not run
    * - item
      - state
    * - sign-off verdict
-     - Run 10's sign-off gave FAIL, on a pending row that its own result had made stale. After the row was
-       removed, slack and electrical were run again (slack passes, electrical open). The whole sign-off was not
-       repeated.
+     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: no sign-off.
    * - slew at SS
-     - Eight internal pins are over the 320 ps limit (worst 473.7 ps, run 10), none at a port. Seven are
-       drivers of SRAM write-data wires, which a probe with the x2 sizes brought under the limit. That change
-       is not in the flow.
+     - Closed in run 11: no pin over the 320 ps limit at any corner (worst 276.1 ps at SS). Run 10's eight pins
+       were gates with a constant output, which the flow now ties off after the floorplan.
    * - instance count
-     - 114,086 placed instances (run 10) against the specification's target of about 50,000, corrected to
+     - 115,033 placed instances (run 11) against the specification's estimate of about 50,000, corrected to
        about 115,000 after the first synthesis. The outline is fixed and not affected.
    * - B0 timing
-     - -18.8 ps at 940 ps on the A0 database (run 10). No B0 round is on record, routed or signed off.
+     - -19.5 ps, TNS -1.17 ns at 940 ps on the A0 database (run 11). No B0 round is on record, routed or
+       signed off.
    * - SRAM models
      - The macros have one typical Liberty view, used at every corner with a 10% derate. Timing through the
        macros, the macro power and the static drop are estimates.
@@ -448,11 +448,11 @@ Known weaknesses and what was not run
      - The kit has one set of extraction rules, so one SPEF serves every corner.
    * - router markers
      - The router's own checker reports markers that the sign-off's DRC does not flag (1,698 in run 08 on run
-       07's database). The sign-off's DRC passes on runs 07, 08 and 10.
+       07's database). The sign-off's DRC passes on runs 07, 08, 10 and 11.
    * - clock rules in the ECO route
      - The route of run 10's repair round lifted the clock nets' non-default rules. The sign-off's routing check
        does not show whether the rules were kept where a clock net was rerouted.
    * - not run
-     - Electromigration and current density, power at SS, FF, 940 ps and idle, the insertion delay at TT, the
+     - Electromigration and current density, power at SS, FF, 940 ps and idle, the
        ``scan_en`` transition, test pattern generation, reset pulses shorter than those above, the hand-off
        views and any B0 sign-off.

@@ -701,6 +701,64 @@ delay cell of their own in the same way (run 06).
 constant is lifted and ``repair_design`` gives it a buffer tree (957 buffers in run 06), since it reaches the
 SE pins of every scan flop and the test input of every clock gate, 12,043 pins in all.
 
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Chip integration balances ``clk`` and ``pclk`` against the block's insertion delay at each corner. Run 11's base
+database (the A0 database at netlist freeze), with its final extraction, gives (``make clock-report``, over
+every register and macro clock pin; the mean is the sign-off's mean arrival at the registers, which is the
+reference of the port budgets):
+
+.. list-table:: Clock insertion delay of the A0 database, run 11
+   :header-rows: 1
+   :widths: 16 10 16 16 14 18
+
+   * - clock
+     - corner
+     - earliest (ps)
+     - latest (ps)
+     - spread (ps)
+     - mean at registers (ps)
+   * - ``core_clk``
+     - SS
+     - 414.0
+     - 603.5
+     - 189.5
+     - 473.9
+   * - ``core_clk``
+     - TT
+     - 309.6
+     - 461.8
+     - 152.2
+     - 357.6
+   * - ``core_clk``
+     - FF
+     - 251.6
+     - 383.1
+     - 131.5
+     - 292.7
+   * - ``apb_clk``
+     - SS
+     - 121.7
+     - 165.0
+     - 43.2
+     - 141.9
+   * - ``apb_clk``
+     - TT
+     - 90.7
+     - 122.2
+     - 31.4
+     - 105.5
+   * - ``apb_clk``
+     - FF
+     - 73.3
+     - 98.0
+     - 24.7
+     - 85.1
+
+The latest ``core_clk`` sinks are the SRAM clock pins, each behind a BUFx12f of its own; the earliest are
+registers behind clock gates. The B0 rounds change no clock net or clock cell, so B0 keeps these figures.
+
 Power grid
 ----------
 

@@ -203,8 +203,11 @@ sizes and swaps Vt with a 20 ps margin on the extraction; run 10's needed none.
 Detailed routing
 ----------------
 
-``make finish`` started the router on the global-route database at 17:41. Its passes ran slower than run 10's
-and near the machine's memory (44.5 GB at the peak of pass 1, with a 12 GB swap file added for the run):
+The first start of the router (17:41) was stopped in pass 2 so that the work could land in
+time, and stopping it ended the route. ``make finish`` then ran the router again (20:43) from its first pass on the
+kept global-route database. It repeated the first start's passes to the violation (39,402 and 4,625), and ran
+to the end in seven passes and 3 hours 0 minutes (3 hours 6 minutes for the step, 44.5 GB at its peak, with a
+12 GB swap file added and nothing else running), leaving no violation:
 
 .. list-table::
    :header-rows: 1
@@ -216,34 +219,253 @@ and near the machine's memory (44.5 GB at the peak of pass 1, with a 12 GB swap 
      - minutes, run 10
    * - 0
      - 39,402
-     - 38.1
+     - 39.0
      - 36,791
      - 30.9
    * - 1
      - 4,625
-     - 57.4
+     - 61.8
      - 4,616
      - 42.8
+   * - 2
+     - 3,388
+     - 44.0
+     - 3,217
+     - 30.8
+   * - 3
+     - 124
+     - 25.4
+     - 105
+     - 17.9
+   * - 4
+     - 2
+     - 6.0
+     - 1
+     - 3.7
+   * - 5 and 6
+     - 0
+     - 4.2
+     - 0
+     - 0.1
 
-The run was stopped in pass 2, so that the work could land within the session's time, and stopping it
-ended the route. The global-route database and its
-stage key are kept, so ``make finish`` starts the router again from its first pass.
+Each pass took 35 to 45% longer than run 10's on about the same number of violations. The one change that the
+router sees is the M8 and M9 mesh, now present from the floorplan on: its straps and their via stacks are in
+every worker's region, where in run 10 they were added after routing. That is the likely cause; it was not
+measured on its own, since a trial costs the whole route.
+
+Fill, the final report with its extraction and the GDS took 10 minutes. The flow's own drop analysis on the
+routed database, before the post-route repair, read 1.67% on each rail at the slow corner.
+
+Post-route repair
+-----------------
+
+``make postroute`` (00:00 to 00:54) read the routed database with its extraction at both corners:
+
+::
+
+   before   worst slack max -7.3 ps   min +6.8 ps   tns -7.3 ps   (7 endpoints under the 20 ps margin's aim)
+            report_check_types -max_slew -violators: no pin
+   repair   2 buffers on 2 nets within the slew margin, 5 cells swapped to a faster Vt, no hold cell
+   after    worst slack max +21.7 ps  min +6.8 ps   tns 0         0 pins over the slew limit
+            (extraction, with the 23 changed nets estimated from placement)
+
+The worst miss before the repair was ``operations/queue_macro[1]`` ``waddr_in[5]``, a macro input, and the
+repair then worked through crossbar byte registers and byte-gate enables. Its route of the 23 changed nets
+left 382 violations after the first pass and none after the sixth, in 33 minutes, at 46.3 GB at its peak:
+as in run 10, each pass of the router covers the whole die, however few nets changed, so the pass costs about
+as much memory as the full route. That is 1 GB short of the machine's memory with nothing beside it.
+
+Own scripts on the base database
+--------------------------------
+
+Each ran on the base database (``postroute/6_final``) with ``make own-scripts DB=base``, beside the two
+sign-off runs:
+
+::
+
+   targets      PASS instances: 115,033 placed (115,013 cells, 20 macros) against about 115,000 (103,500 to 126,500)
+                PASS slvt_share: 0.7% (824 of 115,013 cells) against at most 32%
+                PASS utilization: 47.3% (21,695 um2 of cells and macros over 45,854 um2) against 47% +- 2 points
+   scan shift   scan shift: PASS, 16 chains, longest 777, 1696 bits checked
+   four-state   FOURSTATE PASS: no control output is X or Z after both resets
+   timing 980   corner slow setup WNS 20.5 ps TNS 0.0 ns, hold WNS 23.7 ps TNS 0.0 ns
+                corner fast setup WNS 254.3 ps TNS 0.0 ns, hold WNS 4.9 ps TNS 0.0 ns
+   timing 940   corner slow setup WNS -19.5 ps TNS -1.2 ns, hold WNS 23.7 ps TNS 0.0 ns
+                corner fast setup WNS 214.3 ps TNS 0.0 ns, hold WNS 4.9 ps TNS 0.0 ns
+
+The scan-shift check first failed on this netlist: ``scan_out[0] is not driven from
+packer/east/out_data[2]$_DFFE_PP_``. The netlist joins ``scan_out[0]`` to its output buffer through ``assign
+scan_out[0] = net``, which the check's trace did not follow. The chain itself was whole. The trace now follows an
+output port's assign, and the result above is from the corrected check.
+
+The clock report (``make clock-report``, final extraction, every register and macro clock pin; TT is new in
+this run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - insertion, run 11
+     - spread, run 11
+     - insertion, run 10
+     - spread, run 10
+   * - ``core_clk``
+     - SS
+     - 414.0 to 603.5 ps
+     - 189.5 ps
+     - 301.8 to 531.5 ps
+     - 229.7 ps
+   * - ``core_clk``
+     - TT
+     - 309.6 to 461.8 ps
+     - 152.2 ps
+     - not measured
+     -
+   * - ``core_clk``
+     - FF
+     - 251.6 to 383.1 ps
+     - 131.5 ps
+     - 189.6 to 331.6 ps
+     - 142.0 ps
+   * - ``apb_clk``
+     - SS
+     - 121.7 to 165.0 ps
+     - 43.2 ps
+     - 122.8 to 164.7 ps
+     - 41.9 ps
+   * - ``apb_clk``
+     - FF
+     - 73.3 to 98.0 ps
+     - 24.7 ps
+     - 74.3 to 97.9 ps
+     - 23.6 ps
+
+With the final extraction the ``core_clk`` spread fell by 40 ps at SS, not by the 91 ps that the tree stage's
+estimate showed, and the whole tree arrives later: the early end moved from 301.8 to 414.0 ps. Run 10's early
+end was the six SRAM read clocks on gate-feeding leaves, which now hang on register leaves; the earliest sink is
+now a register behind a clock gate. The late end is again an SRAM clock pin behind its own BUFx12f. Where the
+rest of the later arrival comes from (the balance buffers of the tree stage, 563 in this run, or the routed
+clock wires) was not traced.
+
+B0 headroom
+-----------
+
+``make b0-headroom`` on the base database at 940 ps, final extraction, SS:
+
+.. list-table:: Setup slack at 940 ps over the crossbar's 6,681 endpoints (run 11; run 10 for comparison)
+   :header-rows: 1
+
+   * - slack
+     - endpoints, run 11
+     - endpoints, run 10
+   * - at or below 0
+     - 91
+     - 42
+   * - 0 to 20 ps
+     - 251
+     - 203
+   * - 20 to 40 ps
+     - 609
+     - 463
+   * - 40 to 80 ps
+     - 2,186
+     - 1,751
+
+Over the crossbar, the failing endpoints are 65 accumulator bytes (worst -19.5 ps) and 26 byte-gate enables
+(worst -16.2 ps); the window, ``x1``, output-stage and control registers all meet 940 ps. Over every
+``core_clk`` endpoint, 171 fail (WNS -19.5 ps, TNS -1.17 ns), so 80 lie outside the crossbar: the drivers most
+shared by the failing paths are in the input buffer (``refill_slot[1]``) and the interval cache, each on 77
+failing paths. The failing paths have 778 distinct driving cells. SLVT is 0.72% of cells (824 of 115,013), so
+the 32% limit leaves the rounds ample room for Vt swaps.
+
+Sign-off
+--------
+
+``signoff run signoff/gather_engine.toml -j 7 --record --out build/signoff/run11`` and, beside it,
+``signoff run signoff/gather_engine.toml -j 7 --release --out build/signoff/run11_release``, both on the base
+database (00:55 to 02:05), with ``signoff/pending`` empty:
+
+::
+
+   SIGNOFF PASS gather_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS gather_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults    (--release)
+
+.. list-table:: Run 11 sign-off, base database, final extraction
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - setup, ``func`` at 980 ps
+     - +20.5 ps
+     - +183.5 ps
+     - +254.3 ps
+   * - hold, ``func``
+     - +23.7 ps
+     - +14.5 ps
+     - +5.0 ps
+   * - setup, ``shift`` at 10 ns
+     - +7,462.8 ps
+     - +7,602.9 ps
+     - +7,662.2 ps
+   * - hold, ``shift``
+     - +23.7 ps
+     - +14.5 ps
+     - +5.0 ps
+   * - worst data-pin slew (limit 320 ps)
+     - 276.1 ps, 0 over
+     - 256.5 ps, 0 over
+     - 255.8 ps, 0 over
+   * - worst capacitance (limit 23.04 fF)
+     - 14.48 fF, 0 over
+     - 14.51 fF, 0 over
+     - 14.56 fF, 0 over
+   * - ``core_clk`` mean arrival at the registers
+     - 473.9 ps
+     - 357.6 ps
+     - 292.7 ps
+   * - ``core_clk`` port-register skew (limit 49 ps in ``func``)
+     - 19.6 ps
+     - 19.0 ps
+     - 19.1 ps
+
+TNS is 0 at every corner in both modes, and no fanout limit is broken. Clock-pin slew is 53.7 ps at TT (limit
+60 ps; run 10: 46.6 ps). The static drop is 1.78% on ``VDD`` (12.5 mV, at ``buffer_macro[2]``) and 1.76% on
+``VSS`` (12.3 mV), within 2%. Power on the workload is 188.0 mW at TT (macros 144.5, clock 17.4, combinational
+14.2, sequential 11.9; leakage 2.7). DRC and LVS pass; the router's own checker left 88,275 markers over the
+whole die that the sign-off's deck does not flag (``drc_stock_markers``; run 10: 86,408). Equivalence passes,
+with 18 of 38,792 compare points (``cache.refill_read_address``) resting on 20,000 random cycles rather than a
+proof. Mutants: 86.7% (26 of 30) on the design's own bench. ``runs/signoff.csv`` holds the recorded figures.
+
+Pictures: ``runs/11/final.png`` (routed, ``scripts/layout_picture.tcl``) and ``runs/11/floorplan.png`` (``make
+floorplan-picture``: cells by unit, macros outlined, pins by interface, no routing or mesh).
 
 What has not run
 ----------------
 
-No layout picture was drawn: the database is not routed, and drawing it beside the router would have pushed
-the router into swap.
-
-The rest of the detailed route, fill and GDS, the post-route repair, the whole sign-off, ``--release``, the own
-scripts on the final database (targets, scan shift, four-state simulation, clock report, final timing at 980
-and 940 ps, B0 headroom) and the frozen-structure check. The slew fix and the clock change are therefore
-judged here at placement, the tree and global routing only, and the slew row stays in ``signoff/pending``.
+The frozen-structure check needs a B0 database, which does not exist yet. The hand-off views of the base were
+not written (``make views`` builds the B0 database first).
 
 What failed
 -----------
 
 - ``opt_hier`` in synthesis did not remove the constant gates (see above), so the fix went into the flow
   after the floorplan.
-- The router took 30% longer per pass than in run 10 on a netlist of the same size; the cause was not
-  looked into.
+- The router took 35 to 45% longer per pass than in run 10; the likely cause is named above, not measured.
+- The scan-shift check misread an assign as a broken chain (see above).
+- At 940 ps the base is worse than run 10's: 171 failing endpoints against 42, and the cache and input buffer
+  now have failing paths too. The later clock arrival at the launching registers of those paths is a likely
+  part of it; not traced.
+
+Time for a rebuild
+------------------
+
+Run 11's stages, on eight threads: synthesis 2 minutes, floorplan 2, placement 14, clock tree 64, global route
+with repair 59, detailed route 186, fill and report 10, post-route repair 54 (33 of them in the route of 23
+nets), whole sign-off 66 (two runs side by side, seven threads each). The routes of the post-route repair and
+of a B0 round each cost a whole-die pass of the router, whatever the number of changed nets. A rebuild of both
+databases with both sign-offs, views and own scripts is therefore about nine hours on this machine, longer
+than a session.
+

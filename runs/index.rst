@@ -100,11 +100,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - 0 (six passes; ECO two passes)
      - 114,066 cells
    * - :doc:`11 <11_a0_rebuild>`
-     - rebuild with constants tied, SRAM clocks on register leaves and the mesh at the floorplan; global
-       route, detailed route stopped in its third pass
-     - -4.8 ps (global-route estimate)
-     - under 0.01 ns
-     - +13.7 ps (global-route estimate)
+     - rebuild with constants tied, SRAM clocks on register leaves and the mesh at the floorplan; detailed
+       route, post-route repair, whole sign-off: ``SIGNOFF PASS`` (also with ``--release``); netlist freeze
+     - +20.5 ps (sign-off)
+     - 0
+     - +5.0 ps (sign-off)
      - none
-     - 4,625 after two passes
-     - not measured
+     - none
+     - 115,033 instances, 47.3% at the floorplan

@@ -2,16 +2,16 @@ name,figure,value
 gather_engine,bench_gbps,522.4
 gather_engine,bench_gbps_short,261.2
 gather_engine,bench_latency_cycles,5
-gather_engine,cell_area_um2,15870.7
+gather_engine,cell_area_um2,15954.7
 gather_engine,core_area_um2,45853.5
 gather_engine,die_area_um2,46810
 gather_engine,excepted_endpoints,308
 gather_engine,exceptions,18
-gather_engine,hold_slack_ns,0.006917
+gather_engine,hold_slack_ns,0.005011
 gather_engine,max_delays_ns,10.98
 gather_engine,period_ns,0.98
-gather_engine,power_mw,187.622
-gather_engine,setup_slack_ns,0.021171
+gather_engine,power_mw,187.974
+gather_engine,setup_slack_ns,0.020484
 gather_engine,synth_cells,99671
 gather_engine,timed_endpoints,52596
-gather_engine,wire_length_um,1.03758e+06
+gather_engine,wire_length_um,1.03312e+06

@@ -6,41 +6,42 @@ repeat, stride). The engine walks the list, issues host reads and packs the frag
 AXI4-Stream packet. It is implemented in ASAP7 on OpenROAD-flow-scripts at 980 ps for stepping A0, to be raised to
 940 ps for stepping B0 by timing ECO rounds on the frozen database.
 
-![final layout by unit](runs/10/floorplan.png)
+![final layout by unit](runs/11/floorplan.png)
 
-The picture shows the final database of run 10 drawn by `make floorplan-picture`, without routing or the M8
+The picture shows the A0 base database of run 11 drawn by `make floorplan-picture`, without routing or the M8
 and M9 mesh: cells coloured by unit, macros outlined and pins by interface. The cache banks and the input-buffer
 and fragment-queue macros lie in rows along the north and south edges, control in the west band and the
-crossbar east of it. The routed picture is in the run record (`runs/10/final.png`).
+crossbar east of it. The routed picture is in the run record (`runs/11/final.png`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, A0, `func` at SS | 980 ps, setup and hold met | setup +21.2 ps, TNS 0; hold +18.8 ps (sign-off, final extraction; run 08: -53.5 ps) | 10 |
-| core clock, A0, `func` at FF | hold met | setup +253.9 ps, hold +6.9 ps (sign-off; TT: +183.0 ps and +12.2 ps) | 10 |
-| `shift` at SS and FF | 10 ns, setup and hold met | setup +7,481 ps and +7,694 ps, hold +18.8 ps and +6.9 ps (sign-off) | 10 |
-| core clock, A0, after the clock tree | setup and hold met | setup +9.6 ps, hold +9.0 ps over both corners (placement parasitics) | 09 |
-| core clock, B0 | 940 ps after ECO | placed -62.7 ps (ideal clocks, run 02); at global route -12.1 ps (estimate, run 09); routed -18.8 ps, TNS -0.2 ns at SS (final extraction, after the post-route repair) | 10 |
+| core clock, A0, `func` at SS | 980 ps, setup and hold met | setup +20.5 ps, TNS 0; hold +23.7 ps (sign-off, final extraction) | 11 |
+| core clock, A0, `func` at TT and FF | setup and hold met | TT setup +183.5 ps, hold +14.5 ps; FF setup +254.3 ps, hold +5.0 ps (sign-off) | 11 |
+| `shift` at SS, TT and FF | 10 ns, setup and hold met | setup +7,462.8, +7,602.9 and +7,662.2 ps; hold +23.7, +14.5 and +5.0 ps (sign-off) | 11 |
+| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS, whole run and again with `--release`; no open item | 11 |
+| core clock, B0 | 940 ps after ECO | not reached: the A0 base at 940 ps misses setup by 19.5 ps at SS, TNS -1.17 ns, 171 endpoints (`make timing-final`); no B0 round has run | 11 |
+| B0 headroom, crossbar endpoints at 940 ps | none stated | 91 at or below 0, 251 within 0 to 20 ps, 609 within 20 to 40, 2,186 within 40 to 80, of 6,681; 778 distinct drivers on all 171 failing paths; SLVT 0.72% (`make b0-headroom`) | 11 |
 | throughput, 16-byte fragments | 522 Gb/s at 980 ps | 522.4 Gb/s (RTL) | 01 |
 | throughput, 8-byte fragments | 261 Gb/s at 980 ps | 261.2 Gb/s (RTL) | 01 |
 | throughput, 129-byte contiguous fragments | one beat a cycle | 120 beats in 122 cycles (RTL) | 01 |
 | latency, read data to output | 10 core cycles | 5 cycles (RTL) | 01 |
-| mutants caught | 85% | 86.7% (26 of 30) by the design's own twelve runs, the next-cycle host run among them; control logic 19 of 20 (`signoff run --only design,bench,coverage,mutants`) | 11 |
-| line and branch coverage | 90% | 99.8% and 99.7% | 10 |
-| clock insertion and spread, core_clk | none stated | 302 to 532 ps at SS (spread 230 ps), 190 to 332 ps at FF, over all registers and macro clock pins | 10 |
-| clock insertion and spread, apb_clk | none stated | 123 to 165 ps at SS, 74 to 98 ps at FF | 10 |
-| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 46.6 ps; port skew 26.6 ps at SS (sign-off) | 10 |
-| data-pin slew | 320 ps at every corner | 8 pins over at SS, none at TT or FF (run 08: 23 at SS), open | 10 |
-| placed instances | about 50,000 estimated; plan corrected after the first synthesis to about 115,000 (103,500 to 126,500) | 114,086: 114,066 cells and 20 macros | 10 |
-| starting utilization | 47% | 47.3% at the floorplan | 10 |
-| SLVT share | 32% of cells | 0.8% (881 cells) | 10 |
-| core and die area | none stated | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um | 10 |
-| global routing overflow, M1 to M7 | none | none (M2 52.19% of its reduced capacity, total 32.43%) | 09 |
-| router violations | none | none (six passes; the post-route repair's route two passes); sign-off's routing check passes | 10 |
-| DRC and LVS | clean | both pass, with the 5.4 um mesh | 10 |
-| static IR drop | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) with the M8 and M9 mesh at 5.4 um (run 07 with 21.6 um: 3.55% and 3.48%) | 10 |
-| power on the workload | none stated | 187.6 mW at TT over the 1,595 ns workload run, sign-off estimate (run 08: 187.5 mW) | 10 |
+| mutants caught | 85% | 86.7% (26 of 30) by the design's own twelve runs; control logic 19 of 20 | 11 |
+| line and branch coverage | 90% | 99.8% and 99.7% | 11 |
+| clock insertion and spread, core_clk | none stated | SS 414.0 to 603.5 ps (spread 189.5), TT 309.6 to 461.8 (152.2), FF 251.6 to 383.1 (131.5), over all registers and macro clock pins; mean at the registers 473.9, 357.6 and 292.7 ps (run 10: SS spread 229.7) | 11 |
+| clock insertion and spread, apb_clk | none stated | SS 121.7 to 165.0 ps, TT 90.7 to 122.2, FF 73.3 to 98.0 | 11 |
+| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 53.7 ps; port skew 19.6 ps at SS (sign-off) | 11 |
+| data-pin slew, capacitance, fanout | 320 ps at every corner; library limits | none over at SS, TT or FF (worst slew 276.1 ps at SS; run 10: 8 pins over at SS) | 11 |
+| placed instances | about 50,000 estimated; plan corrected after the first synthesis to about 115,000 (103,500 to 126,500) | 115,033: 115,013 cells and 20 macros | 11 |
+| starting utilization | 47% | 47.3% at the floorplan | 11 |
+| SLVT share | 32% of cells | 0.72% (824 cells) | 11 |
+| core and die area | die at most 46,811 um2 | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um (46,810 um2) | 11 |
+| global routing overflow, M1 to M7 | none | none (M2 51.39%, total 32.29%) | 11 |
+| router violations | none | none (seven passes; the post-route repair's route six); sign-off's routing check passes | 11 |
+| DRC and LVS | clean | both pass | 11 |
+| static IR drop | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV), mesh built at the floorplan | 11 |
+| power on the workload | none stated | 188.0 mW at TT over the 1,595 ns workload run, sign-off estimate | 11 |
 
 Runs are recorded in `runs/` (table in `runs/index.rst`). Open items stand in `signoff/pending`.
 
@@ -50,22 +51,23 @@ The RTL is frozen at commit 4e35bdd (the range-end multiply in 4-bit slices), th
 timing report called for. From here on an RTL change needs a reason from a report, a review or a failing test.
 Coverage runs in CI from the freeze on.
 
+## Netlist freeze
+
+A0 is signed off, and the netlist is frozen at commit 14bc231. Run 11 (`runs/11_a0_rebuild.rst`) built the base
+database with that commit's flow: `signoff run signoff/gather_engine.toml --record` gave SIGNOFF PASS, and so did
+`--release`, with `signoff/pending` empty. From here on the RTL, the A0 scripts, the macro placement, the clock
+tree and the power grid are frozen. `make postroute` rebuilds the base database from that commit; the stage
+keys rebuild a stage only when the content of its inputs changes, and no later commit changes an input of the
+base stages. B0 is built only by timing ECO rounds on a copy of the base (`make eco`).
+
 ## Status
 
-Not signed off. The figures in the table come from run 10 (`runs/10_full_pass.rst`) unless their row names
-another run: the routed base database of run 10, after its post-route repair, met setup and hold at SS, TT and
-FF in both modes, and the whole `signoff run` passed everything but the slew check (8 pins over the limit at
-SS). At 940 ps (B0) that database missed setup by 18.8 ps, TNS -0.2 ns.
-
-Run 11 (`runs/11_a0_rebuild.rst`) rebuilds the base database from synthesis with three changes. Gates with a
-constant output, which hierarchical synthesis leaves where one unit drives a constant into the next and which
-the resizer skips, are tied off after the floorplan; they were the cause of all eight slew pins. The SRAM
-clock pins hang only on leaves that drive registers, which took the `core_clk` spread at the tree stage from
-230 to 139 ps on the same estimate. The M8 and M9 mesh is built at the floorplan. The post-route repair is now
-`make postroute`, and `make eco` is the B0 round. Run 11 has reached detailed routing; its post-route repair,
-the whole sign-off and netlist freeze have not run yet. The mutant score now passes on the design's own twelve
-runs, and the instance count lies within 10% of the plan as corrected after the first synthesis (see the
-specification, Synthesized size). Every open item is in `signoff/pending` with its figure.
+A0 (980 ps) is signed off on run 11's base database; every figure in the table is from run 11 unless its row
+names another run. B0 (940 ps) is open: no ECO round has run. On the base, 171 endpoints miss 940 ps at SS
+(WNS -19.5 ps, TNS -1.17 ns), 91 of them in the crossbar and 80 in the interval cache and input buffer, against
+42 on run 10's database. The hand-off views have not been written and the release run has not run. A rebuild
+of both databases with both sign-offs takes about nine hours on this machine at run 11's stage times, which is
+longer than a session; see the run record, Time for a rebuild.
 
 ## Flow
 
