@@ -275,6 +275,13 @@ left 382 violations after the first pass and none after the sixth, in 33 minutes
 as in run 10, each pass of the router covers the whole die, however few nets changed, so the pass costs about
 as much memory as the full route. That is 1 GB short of the machine's memory with nothing beside it.
 
+Netlist freeze
+--------------
+
+With this sign-off, A0 is signed off and the netlist is frozen at commit 14bc231, the flow that built this
+run's base database. The RTL, the A0 scripts, the macro placement, the clock tree and the power grid are frozen
+from here on; ``make postroute`` rebuilds the base from that commit, and the B0 rounds work on a copy of it.
+
 Own scripts on the base database
 --------------------------------
 

@@ -2,7 +2,8 @@
 Runs
 ====
 
-The RTL is frozen at commit 4e35bdd. Every run from 04 on is made on that RTL.
+The RTL is frozen at commit 4e35bdd. Every run from 04 on is made on that RTL. The netlist is frozen at commit
+14bc231, whose flow built run 11's signed-off base database (A0).
 
 Each run that decided something has a record in this folder. Figures are at the slow corner (SS) at 980 ps
 unless the column says otherwise. Placed and clock-tree figures use placement parasitics, and the SRAM figures
