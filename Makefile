@@ -209,6 +209,9 @@ check-frozen:
 # Hand-off views of the base (A0, 980 ps) and the ECO database (B0, 940 ps), in build/views
 # (doc/views.rst). Each Liberty view is written in a session with one corner loaded.
 VIEWS := $(CURDIR)/build/views
+# VIEW_CPUS pins the sessions, so the views can be written beside another stage.
+VIEW_CPUS ?= 0-7
+VIEW_THREADS ?= 8
 VIEW_STEPS := lef:SS:func liberty:SS:func liberty:TT:func liberty:FF:func sdc:SS:func sdc:SS:shift
 
 define write_views
@@ -219,7 +222,7 @@ define write_views
 	cd $(VIEWS)/$(1) && for step in $(VIEW_STEPS); do \
 		IFS=: read -r kind corner mode <<< "$$step"; \
 		VIEW_ODB=$(2).odb VIEW_SPEF=$(2).spef VIEW_DIR=$(VIEWS)/$(1) VIEW_KIND=$$kind VIEW_CORNER=$$corner \
-		VIEW_MODE=$$mode CORE_PERIOD=$(3) FLOW_HOME=$(FLOW_HOME) taskset -c 0-7 openroad -no_init -threads 8 \
+		VIEW_MODE=$$mode CORE_PERIOD=$(3) FLOW_HOME=$(FLOW_HOME) taskset -c $(VIEW_CPUS) openroad -no_init -threads $(VIEW_THREADS) \
 		-exit $(CURDIR)/scripts/write_views.tcl > write_views_$${kind}_$${corner}_$${mode}.log || exit 1; \
 	done
 endef

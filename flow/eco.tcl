@@ -426,6 +426,91 @@ proc wire_shapes {net} {
     }
     return [lsort $items]
 }
+# Wire of a net encoded again with every path of the given type, shape for shape. The kit's
+# technology has no mask layers, so no shape carries a colour. The clock nets' wires hold paths,
+# points, technology vias and rectangles only; any other item stops the round, and so does any
+# shape that differs after the encoding.
+proc encode_wire {net type} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set items {}
+    while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$op == $::odb::dbWireDecoder_PATH} {
+            lappend items [list path [$decoder getLayer]]
+        } elseif {$op == $::odb::dbWireDecoder_RULE} {
+            if {[llength $items] == 0 || [lindex $items end 0] ne "path"} {
+                error "eco: net [$net getName] has a rule outside a path's start"
+            }
+            lset items end [list path [lindex $items end 1] [$decoder getRule]]
+        } elseif {$op == $::odb::dbWireDecoder_POINT} {
+            lappend items [list point [$decoder getPoint]]
+        } elseif {$op == $::odb::dbWireDecoder_POINT_EXT} {
+            lappend items [list point [$decoder getPoint_ext]]
+        } elseif {$op == $::odb::dbWireDecoder_TECH_VIA} {
+            lappend items [list tech_via [$decoder getTechVia]]
+        } elseif {$op == $::odb::dbWireDecoder_VIA} {
+            lappend items [list via [$decoder getVia]]
+        } elseif {$op == $::odb::dbWireDecoder_RECT} {
+            # getRect has no Tcl form; the rectangle's four offsets are the item's own word and
+            # the three after it.
+            set index [$decoder getJunctionId]
+            set offsets {}
+            foreach word {0 1 2 3} {
+                lappend offsets [$wire getData [expr {$index + $word}]]
+            }
+            lappend items [list rect $offsets]
+        } else {
+            error "eco: net [$net getName] has a wire item of kind $op, which encode_wire does not write"
+        }
+    }
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    foreach item $items {
+        lassign $item kind value rule
+        switch -- $kind {
+            path {
+                if {$rule eq ""} {
+                    $encoder newPath $value $type
+                } else {
+                    $encoder newPath $value $type $rule
+                }
+            }
+            point {
+                $encoder addPoint {*}$value
+            }
+            tech_via {
+                $encoder addTechVia $value
+            }
+            via {
+                $encoder addVia $value
+            }
+            rect {
+                $encoder addRect {*}$value
+            }
+        }
+    }
+    $encoder end
+}
+
+proc encode_clock_wires {nets type} {
+    set changed {}
+    foreach net $nets {
+        set before [wire_shapes $net]
+        encode_wire $net $type
+        if {[wire_shapes $net] ne $before} {
+            lappend changed [$net getName]
+        }
+    }
+    if {[llength $changed] > 0} {
+        error "eco: encoding the wires as $type changed the shapes of [llength $changed] clock nets: [lrange $changed 0 9]"
+    }
+    puts "eco: the wires of [llength $nets] clock nets encoded as $type, with the same shapes"
+}
+
 set clock_wires [dict create]
 foreach net $clock_nets {
     dict set clock_wires [$net getName] [wire_shapes $net]
@@ -438,13 +523,14 @@ foreach net $clock_nets {
 # non-default rules are lifted for the route and put back after it, because read back from the
 # database their own wires count as spacing violations against the rule.
 #
-# The router still rips up and redraws any net beside a violation, clock nets included: on the
-# flow's gcd example the two nets of the tree's root were redrawn in the second pass. Holding
-# the clock nets as special nets with their wires copied into special wires kept them out of
-# the route there, but the router then crashed writing pin access back to the database
-# (drt::io::Writer::updateDbAccessPoints). So the clock wires are compared with their state
-# before the route, and any change stops the round. On gcd the two root nets were written back
-# with the same shapes.
+# The router rips up and redraws any net beside a violation, clock nets included: on run 11's
+# base the first pass left 4,337 markers spread over the block, and the passes after it redrew 90
+# clock nets. Holding the clock nets as special nets kept them out of the route on the flow's gcd
+# example, but the router then crashed writing pin access back to the database
+# (drt::io::Writer::updateDbAccessPoints). The router reads a net whose wire is of type FIXED as
+# fixed, and neither routes it again nor writes it back, so each clock net's wire is encoded
+# again as FIXED, with the same shapes, for the route, and as ROUTED after it. The clock wires
+# are still compared with their state before the route, and any change stops the round.
 set clock_rules [dict create]
 foreach net [$block getNets] {
     set rule [$net getNonDefaultRule]
@@ -454,6 +540,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: non-default rules lifted on [dict size $clock_rules] nets for the route"
+encode_clock_wires $clock_nets FIXED
 
 set shape_cost 8
 set marker_cost 32
@@ -495,6 +582,7 @@ foreach step $schedule {
     incr pass
 }
 drt::step_end
+encode_clock_wires $clock_nets ROUTED
 dict for {name entry} $clock_rules {
     lassign $entry net rule
     $net setNonDefaultRule $rule
