@@ -169,14 +169,18 @@ $(STAMPS)/postroute.done: $(STAMPS)/postroute.key $(STAMPS)/finish.done
 
 # B0 timing ECO rounds
 # The rounds repair a copy of the frozen base database at 940 ps, in a flow variant of their own
-# whose 6_final is the B0 database. They size and swap Vt, the shared drivers of the crossbar's
-# wall first, and then repair what is left within the margin. Only the changed cells move, and
-# only the nets of moved or resized cells are routed again; clock nets and clock cells are held.
+# whose 6_final is the B0 database. They swap Vt, the most shared drivers on the failing paths
+# first, and then repair what is left within the margin; clock nets and clock cells are held.
+# A Vt swap keeps every pin and wire, so the repair is judged on the base's own extraction and no
+# net is routed again. Run 12's first round also sized cells up: the nets of the resized cells were
+# routed again, and on the extraction they came out up to 18 ps slower than the estimate, so
+# sizing is left out (runs/12_b0_eco.rst). Should a move need it, only the changed cells move,
+# and only their nets are routed again.
 # ECO_TOUCHED_PCT and ECO_SLVT_PCT are the specification's limits, which stop a round that
 # passes them. The margin covers the difference between the round's estimate of a changed net
 # and its extraction (2.4 ps on the flow's gcd example in run 10).
 ECO_SETTINGS := CORE_PERIOD=940 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_WALL_PREFIX=packer/ \
-	ECO_SHARED_ENDPOINTS=4 ECO_SHARED_DRIVERS=12 ECO_SETUP_MOVES=vt_swap,sizeup,swap \
+	ECO_SHARED_ENDPOINTS=4 ECO_SHARED_DRIVERS=12 ECO_SETUP_MOVES=vt_swap \
 	ECO_MAX_DISPLACEMENT=10 ECO_TOUCHED_PCT=4 ECO_SLVT_PCT=32 ECO_ROUTE=1
 ECO_INPUTS := $(STAMPS)/postroute.key flow/config.mk flow/eco.tcl flow/grt_pre.tcl flow/final_layers.tcl \
 	constraints/func.sdc

@@ -112,8 +112,9 @@ est::set_parasitics_src placement
 # Sensitivity across the wall, after "A Framework for Block-Based Timing Sensitivity Analysis"
 # (Section 2, arrival times as hyperplanes in a parameter): taking one cell's delay as the
 # parameter, the total negative slack moves with as many endpoints as have their worst path
-# through that cell. Drivers are ranked by that count, and each of the first is tried at SLVT,
-# one size up, and one size up at SLVT; the choice with the least total negative slack stays.
+# through that cell. Drivers are ranked by that count, and each of the first is tried at SLVT
+# and, when ECO_SETUP_MOVES names sizeup, one size up and one size up at SLVT; the choice with
+# the least total negative slack stays.
 # Every trial costs a full timing update (the cell's arcs are rebuilt), about 35 s on this block
 # with both corners, so the trials are few.
 proc cell_name_parts {name} {
@@ -152,6 +153,7 @@ proc faster_cells {name} {
     }
     lassign $parts function strength vt
     set candidates {}
+    set sizeup [expr {"sizeup" in [split $::env(ECO_SETUP_MOVES) ,]}]
     foreach candidate_vt [lsort -unique [list $vt SL]] {
         if {![dict exists $::families $function $candidate_vt]} {
             continue
@@ -161,7 +163,7 @@ proc faster_cells {name} {
             lappend candidates [dict get $sizes $strength]
         }
         foreach size [lsort -real [dict keys $sizes]] {
-            if {$size > $strength} {
+            if {$sizeup && $size > $strength} {
                 lappend candidates [dict get $sizes $size]
                 break
             }
@@ -394,9 +396,7 @@ dict for {name net} $rerouted {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-
-# Clock wires before the route
+# Clock wires
 # Wires are compared by their shapes, since the router may write an unchanged wire back in
 # another order.
 proc wire_shapes {net} {
@@ -511,102 +511,112 @@ proc encode_clock_wires {nets type} {
     puts "eco: the wires of [llength $nets] clock nets encoded as $type, with the same shapes"
 }
 
-set clock_wires [dict create]
-foreach net $clock_nets {
-    dict set clock_wires [$net getName] [wire_shapes $net]
-}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# Detailed route of the changed nets
-# As in the post-route repair: the first pass routes only the nets without wires, the later ones
-# work only on windows with violations, and a pass that stops on a pin without an access point
-# in its window (DRT-1231) is given up while its finished windows are kept. The clock nets'
-# non-default rules are lifted for the route and put back after it, because read back from the
-# database their own wires count as spacing violations against the rule.
-#
-# The router rips up and redraws any net beside a violation, clock nets included: on run 11's
-# base the first pass left 4,337 markers spread over the block, and the passes after it redrew 90
-# clock nets. Holding the clock nets as special nets kept them out of the route on the flow's gcd
-# example, but the router then crashed writing pin access back to the database
-# (drt::io::Writer::updateDbAccessPoints). The router reads a net whose wire is of type FIXED as
-# fixed, and neither routes it again nor writes it back, so each clock net's wire is encoded
-# again as FIXED, with the same shapes, for the route, and as ROUTED after it. The clock wires
-# are still compared with their state before the route, and any change stops the round.
-set clock_rules [dict create]
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        dict set clock_rules [$net getName] [list $net $rule]
-        $net setNonDefaultRule NULL
+# A Vt swap in place keeps every wire, so a round of swaps alone leaves no net to route, and the
+# router, which would sweep the whole block for its markers, is not started.
+if {[dict size $rerouted] == 0} {
+    puts "eco: no net lost its wires, so the detailed route is skipped and every wire stays as in the base"
+} else {
+
+    # Clock wires before the route
+    set clock_wires [dict create]
+    foreach net $clock_nets {
+        dict set clock_wires [$net getName] [wire_shapes $net]
     }
-}
-puts "eco: non-default rules lifted on [dict size $clock_rules] nets for the route"
-encode_clock_wires $clock_nets FIXED
 
-set shape_cost 8
-set marker_cost 32
-detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-
-proc route_pass {args} {
-    if {[catch {drt::step_dr {*}$args} message]} {
-        if {$message ne "DRT-1231"} {
-            error "eco: detailed route failed ($message)"
+    # Detailed route of the changed nets
+    # As in the post-route repair: the first pass routes only the nets without wires, the later ones
+    # work only on windows with violations, and a pass that stops on a pin without an access point
+    # in its window (DRT-1231) is given up while its finished windows are kept. The clock nets'
+    # non-default rules are lifted for the route and put back after it, because read back from the
+    # database their own wires count as spacing violations against the rule.
+    #
+    # The router rips up and redraws any net beside a violation, clock nets included: on run 11's
+    # base the first pass left 4,337 markers spread over the block, and the passes after it redrew 90
+    # clock nets. Holding the clock nets as special nets kept them out of the route on the flow's gcd
+    # example, but the router then crashed writing pin access back to the database
+    # (drt::io::Writer::updateDbAccessPoints). The router reads a net whose wire is of type FIXED as
+    # fixed, and neither routes it again nor writes it back, so each clock net's wire is encoded
+    # again as FIXED, with the same shapes, for the route, and as ROUTED after it. The clock wires
+    # are still compared with their state before the route, and any change stops the round.
+    set clock_rules [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set clock_rules [$net getName] [list $net $rule]
+            $net setNonDefaultRule NULL
         }
-        puts "eco: pass given up on a pin without an access point in its window"
-        return 0
     }
-    return 1
-}
+    puts "eco: non-default rules lifted on [dict size $clock_rules] nets for the route"
+    encode_clock_wires $clock_nets FIXED
 
-if {![route_pass 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1]} {
-    error "eco: the first pass stopped, so some nets have no wires"
-}
-puts "eco: pass 0 leaves [detailed_route_num_drvs] violations"
-set schedule {}
-foreach {drc fixed} {1 2 2 3 4 4 8 8 16 16} {
-    foreach offset {0 -1 -2 -3 -4 -5 -6} {
-        lappend schedule [list $offset [expr {$drc * $shape_cost}] [expr {$fixed * $shape_cost}]]
-    }
-}
-set pass 1
-set given_up 0
-foreach step $schedule {
-    lassign $step offset drc_cost fixed_cost
-    if {[detailed_route_num_drvs] == 0} {
-        break
-    }
-    if {![route_pass 7 $offset 8 $drc_cost $marker_cost $fixed_cost 0.95 0 0]} {
-        incr given_up
-    }
-    puts "eco: pass $pass leaves [detailed_route_num_drvs] violations"
-    incr pass
-}
-drt::step_end
-encode_clock_wires $clock_nets ROUTED
-dict for {name entry} $clock_rules {
-    lassign $entry net rule
-    $net setNonDefaultRule $rule
-}
-set violations [detailed_route_num_drvs]
-puts "eco: detailed route ends with $violations violations after $pass passes, $given_up given up"
-if {$violations != 0} {
-    error "eco: $violations routing violations are left"
-}
-if {![design_is_routed]} {
-    error "eco: the design has unrouted nets"
-}
+    set shape_cost 8
+    set marker_cost 32
+    detailed_route -single_step_dr -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt \
+        -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
 
-# Clock wires after the route
-set redrawn {}
-foreach net $clock_nets {
-    if {[wire_shapes $net] ne [dict get $clock_wires [$net getName]]} {
-        lappend redrawn [$net getName]
+    proc route_pass {args} {
+        if {[catch {drt::step_dr {*}$args} message]} {
+            if {$message ne "DRT-1231"} {
+                error "eco: detailed route failed ($message)"
+            }
+            puts "eco: pass given up on a pin without an access point in its window"
+            return 0
+        }
+        return 1
     }
+
+    if {![route_pass 7 0 3 $shape_cost 0 $shape_cost 0.95 3 1]} {
+        error "eco: the first pass stopped, so some nets have no wires"
+    }
+    puts "eco: pass 0 leaves [detailed_route_num_drvs] violations"
+    set schedule {}
+    foreach {drc fixed} {1 2 2 3 4 4 8 8 16 16} {
+        foreach offset {0 -1 -2 -3 -4 -5 -6} {
+            lappend schedule [list $offset [expr {$drc * $shape_cost}] [expr {$fixed * $shape_cost}]]
+        }
+    }
+    set pass 1
+    set given_up 0
+    foreach step $schedule {
+        lassign $step offset drc_cost fixed_cost
+        if {[detailed_route_num_drvs] == 0} {
+            break
+        }
+        if {![route_pass 7 $offset 8 $drc_cost $marker_cost $fixed_cost 0.95 0 0]} {
+            incr given_up
+        }
+        puts "eco: pass $pass leaves [detailed_route_num_drvs] violations"
+        incr pass
+    }
+    drt::step_end
+    encode_clock_wires $clock_nets ROUTED
+    dict for {name entry} $clock_rules {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
+    set violations [detailed_route_num_drvs]
+    puts "eco: detailed route ends with $violations violations after $pass passes, $given_up given up"
+    if {$violations != 0} {
+        error "eco: $violations routing violations are left"
+    }
+    if {![design_is_routed]} {
+        error "eco: the design has unrouted nets"
+    }
+
+    # Clock wires after the route
+    set redrawn {}
+    foreach net $clock_nets {
+        if {[wire_shapes $net] ne [dict get $clock_wires [$net getName]]} {
+            lappend redrawn [$net getName]
+        }
+    }
+    if {[llength $redrawn] > 0} {
+        error "eco: the router redrew [llength $redrawn] clock nets: [lrange $redrawn 0 9]"
+    }
+    puts "eco: the wires of all [llength $clock_nets] clock nets are as in the base"
 }
-if {[llength $redrawn] > 0} {
-    error "eco: the router redrew [llength $redrawn] clock nets: [lrange $redrawn 0 9]"
-}
-puts "eco: the wires of all [llength $clock_nets] clock nets are as in the base"
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
