@@ -171,17 +171,18 @@ $(STAMPS)/postroute.done: $(STAMPS)/postroute.key $(STAMPS)/finish.done
 # The rounds repair a copy of the frozen base database at 940 ps, in a flow variant of their own
 # whose 6_final is the B0 database. They swap Vt, the most shared drivers on the failing paths
 # first, and then repair what is left within the margin; clock nets and clock cells are held.
-# A Vt swap keeps every pin and wire, so the repair is judged on the base's own extraction and no
-# net is routed again. Run 12's first round also sized cells up: the nets of the resized cells were
-# routed again, and on the extraction they came out up to 18 ps slower than the estimate, so
-# sizing is left out (runs/12_b0_eco.rst). Should a move need it, only the changed cells move,
-# and only their nets are routed again.
+# A Vt swap in place keeps every pin and wire, so the repair is judged on the base's own
+# extraction and no net is routed again. Run 12's first round also sized cells up; the route of
+# their nets redrew nets that the round had not changed, and setup read -16.4 ps on the extraction
+# against +10.0 ps estimated, so sizing is left out, and ECO_IN_PLACE takes back any swap to a
+# master of another layout (runs/12_b0_eco.rst). Should a change need it, only the changed cells
+# move, and only their nets are routed again.
 # ECO_TOUCHED_PCT and ECO_SLVT_PCT are the specification's limits, which stop a round that
 # passes them. The margin covers the difference between the round's estimate of a changed net
 # and its extraction (2.4 ps on the flow's gcd example in run 10).
 ECO_SETTINGS := CORE_PERIOD=940 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_WALL_PREFIX=packer/ \
 	ECO_SHARED_ENDPOINTS=4 ECO_SHARED_DRIVERS=12 ECO_SETUP_MOVES=vt_swap \
-	ECO_MAX_DISPLACEMENT=10 ECO_TOUCHED_PCT=4 ECO_SLVT_PCT=32 ECO_ROUTE=1
+	ECO_MAX_DISPLACEMENT=10 ECO_TOUCHED_PCT=4 ECO_SLVT_PCT=32 ECO_IN_PLACE=1 ECO_ROUTE=1
 ECO_INPUTS := $(STAMPS)/postroute.key flow/config.mk flow/eco.tcl flow/grt_pre.tcl flow/final_layers.tcl \
 	constraints/func.sdc
 ECO_RESULTS := $(FLOW)/results/asap7/gather_engine/eco
@@ -211,7 +212,8 @@ check-frozen:
 		| tee $(REPORTS)/check_frozen.txt
 
 # Hand-off views of the base (A0, 980 ps) and the ECO database (B0, 940 ps), in build/views
-# (doc/views.rst). Each Liberty view is written in a session with one corner loaded.
+# (doc/views.rst). Each Liberty view is written in a session with one corner loaded. handoff.txt
+# names each database with its sign-off verdict, its run (RUN=N) and its disturbed instances.
 VIEWS := $(CURDIR)/build/views
 # VIEW_CPUS pins the sessions, so the views can be written beside another stage.
 VIEW_CPUS ?= 0-7
@@ -229,6 +231,8 @@ define write_views
 		VIEW_MODE=$$mode CORE_PERIOD=$(3) FLOW_HOME=$(FLOW_HOME) taskset -c $(VIEW_CPUS) openroad -no_init -threads $(VIEW_THREADS) \
 		-exit $(CURDIR)/scripts/write_views.tcl > write_views_$${kind}_$${corner}_$${mode}.log || exit 1; \
 	done
+	bash scripts/handoff_note.sh $(1) $(3) $(2) $(REPORTS) '$(RUN)' > $(VIEWS)/$(1)/handoff.txt
+	cat $(VIEWS)/$(1)/handoff.txt
 endef
 
 .PHONY: views views-base views-eco

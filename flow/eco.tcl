@@ -108,6 +108,25 @@ source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
 global_route -start_incremental
 est::set_parasitics_src placement
 
+# Wires held aside during the repair
+# Run 12's second round found the nets of its 108 swapped cells without wires after the repair,
+# although a Vt swap in place keeps every pin; a plain replace_cell on the same database keeps
+# them, and the step that drops them was not found. So every signal net's wire is detached before
+# the repair and attached again once the global router has its changes, unless the net is routed
+# again. Timing reads the extraction, which does not depend on the wires.
+set held_wires [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        dict set held_wires [$net getName] $wire
+    }
+}
+puts "eco: the wires of [dict size $held_wires] signal nets held aside during the repair"
+
 # Step 1: shared drivers
 # Sensitivity across the wall, after "A Framework for Block-Based Timing Sensitivity Analysis"
 # (Section 2, arrival times as hyperplanes in a parameter): taking one cell's delay as the
@@ -240,11 +259,88 @@ report_slacks "after the shared drivers"
 # Effective One-to-Many Rewiring (OMR) for Delay Reduction of LUT-based FPGA Circuits" (Section
 # 3.3, internal function modification), would break the frozen logic. Gate cloning (the move
 # clone) is the nearest move that the frozen logic allows.
-repair_timing -setup -setup_margin $setup_margin -sequence $::env(ECO_SETUP_MOVES) \
-    -skip_buffer_removal -verbose
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
-set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+proc repair_setup_and_hold {} {
+    repair_timing -setup -setup_margin $::setup_margin -sequence $::env(ECO_SETUP_MOVES) \
+        -skip_buffer_removal -verbose
+    unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+    set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+}
+repair_setup_and_hold
+
+# Changes that keep every wire
+# A Vt swap keeps its cell's pins on most masters, but a few Vt flavours of one cell have pins of
+# another shape, and then the cell's nets must be routed again. The router then sweeps the whole
+# block for its markers and redraws nets that the round never changed: after run 12's first round
+# the wire delay of one such net rose by 17.8 ps, and setup read -16.4 ps on the extraction
+# against the repair's +10.0 ps. With ECO_IN_PLACE
+# set, each change to a master of another layout is taken back and its cell held, and the repair
+# runs again, up to three times; a change still left is routed as below.
+proc layout_shapes {master} {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    # The implant layers differ between Vt flavours and are no concern of the router.
+    foreach box [$master getObstructions] {
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return [lsort $shapes]
+}
+
+set same_layout [dict create]
+proc out_of_place {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $::cells_before $name]} {
+            continue
+        }
+        set before [lindex [dict get $::cells_before $name] 0]
+        set after [[$inst getMaster] getName]
+        if {$before eq $after} {
+            continue
+        }
+        if {![dict exists $::same_layout "$before $after"]} {
+            dict set ::same_layout "$before $after" [expr {[layout_shapes [[ord::get_db] findMaster $before]]
+                eq [layout_shapes [$inst getMaster]]}]
+        }
+        if {![dict get $::same_layout "$before $after"]} {
+            lappend found [list $inst $before]
+        }
+    }
+    return $found
+}
+
+if {$::env(ECO_IN_PLACE)} {
+    set held_back {}
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        set found [out_of_place]
+        if {[llength $found] == 0} {
+            break
+        }
+        foreach entry $found {
+            lassign $entry inst before
+            replace_cell [$inst getName] $before
+            $inst setDoNotTouch 1
+            lappend held_back $inst
+        }
+        puts "eco: [llength $found] changes to a master of another layout taken back and their cells held; repair again ($attempt)"
+        repair_setup_and_hold
+    }
+    puts "eco: [llength [out_of_place]] changes to a master of another layout left"
+    foreach inst $held_back {
+        $inst setDoNotTouch 0
+    }
+}
 report_slacks "after the repair, on the extraction and the changed nets' estimates"
 
 # Legalize the new and resized cells alone
@@ -328,26 +424,6 @@ wall_histogram $wall_prefix $setup_margin
 # A net is routed again when its pins changed, or when one of its cells moved or took a master
 # of another layout, since the old wires end on the old pin shapes. A Vt swap in place keeps
 # every pin and obstruction shape, so its wires stay. No clock net can be among them.
-proc layout_shapes {master} {
-    set shapes [list [$master getWidth] [$master getHeight]]
-    foreach mterm [$master getMTerms] {
-        foreach mpin [$mterm getMPins] {
-            foreach box [$mpin getGeometry] {
-                lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
-                    [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-            }
-        }
-    }
-    # The implant layers differ between Vt flavours and are no concern of the router.
-    foreach box [$master getObstructions] {
-        set layer [$box getTechLayer]
-        if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
-            lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-    return [lsort $shapes]
-}
-
 set swapped_in_place 0
 set rerouted [dict create]
 foreach inst $changed_cells {
@@ -384,6 +460,7 @@ foreach net $clock_nets {
 }
 puts "eco: [llength $changed_cells] new, resized or moved cells, $swapped_in_place of them swapped in place,\
     [dict size $rerouted] nets routed again"
+# The placed database is written with the wires still held aside.
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 if {!$::env(ECO_ROUTE)} {
     puts "eco: ECO_ROUTE is 0, so the round stops before routing"
@@ -512,6 +589,29 @@ proc encode_clock_wires {nets type} {
 }
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The held wires go back to their nets; the wire of a net that is routed again is dropped.
+set restored 0
+dict for {name wire} $held_wires {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $rerouted $name]} {
+        $wire attach $net
+        incr restored
+    } else {
+        odb::dbWire_destroy $wire
+    }
+}
+set unrouted {}
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $rerouted [$net getName]]
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted [$net getName]
+    }
+}
+if {[llength $unrouted] > 0} {
+    error "eco: [llength $unrouted] nets that are not routed again have no wires: [lrange $unrouted 0 9]"
+}
+puts "eco: the wires of $restored nets attached again, [dict size $rerouted] nets to route"
 
 # A Vt swap in place keeps every wire, so a round of swaps alone leaves no net to route, and the
 # router, which would sweep the whole block for its markers, is not started.
