@@ -320,21 +320,37 @@ proc out_of_place {} {
     return $found
 }
 
+# The resizer estimates the nets of every cell that it changes from placement, also when it takes
+# a change back, so its reading drifts from the extraction: run 12's third attempt read +10.1 ps
+# where the extraction of the same wires read -17.5 ps. Every wire of a round of swaps in place is
+# the base's, so reading the base's extraction again gives the exact timing. After each repair
+# the extraction is read again, and the repair runs again while setup or hold is under zero.
+proc read_extraction {} {
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
+    }
+}
+
 if {$::env(ECO_IN_PLACE)} {
     set held_back {}
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
         set found [out_of_place]
-        if {[llength $found] == 0} {
-            break
-        }
         foreach entry $found {
             lassign $entry inst before
             replace_cell [$inst getName] $before
             $inst setDoNotTouch 1
             lappend held_back $inst
         }
-        puts "eco: [llength $found] changes to a master of another layout taken back and their cells held; repair again ($attempt)"
-        repair_setup_and_hold
+        read_extraction
+        lassign [total_slack] tns wns hold
+        puts [format "eco: attempt %d: %d changes to a master of another layout taken back and their cells held; on the extraction setup %.1f ps, TNS %.1f ps, hold %.1f ps" \
+            $attempt [llength $found] $wns $tns $hold]
+        if {[llength $found] == 0 && $wns >= 0 && $hold >= 0} {
+            break
+        }
+        if {$attempt < 4} {
+            repair_setup_and_hold
+        }
     }
     puts "eco: [llength [out_of_place]] changes to a master of another layout left"
     foreach inst $held_back {
