@@ -193,8 +193,9 @@ The mean is the sign-off's mean arrival over the registers, which is the referen
      - 24.7
      - 85.1
 
-The B0 rounds hold every clock net and clock cell, so B0 keeps this tree. Its insertion delay has not been
-measured on a B0 database. Clock-pin slew inside the block was 53.7 ps at TT in run 11.
+The B0 rounds hold every clock net and clock cell, so B0 keeps this tree: in run 12 ``make check-frozen``
+found none of the 2,452 clock nets redrawn and none of the 2,937 clock cells or 11,784 clock sinks changed.
+The insertion delays above therefore hold for B0 too; its registers and macros see the same clock wires and cells, and only the loads of the 115 swapped cells' pins differ, none of them a clock pin. Clock-pin slew inside the block was 53.7 ps at TT in run 11.
 
 Supply and power
 ================
@@ -392,9 +393,11 @@ Steppings A0 and B0
 A0 ships at 980 ps. B0 is the faster bin at 940 ps, built by timing ECO rounds on a copy of the frozen A0
 database. The rounds may only resize, swap Vt, buffer and move cells, on at most 4% of the instances. The
 logic, ports, pins and their order, outline, macro placement, clock tree and power grid stay as in A0, so B0
-has the same footprint, pins and supply as A0. Only the timing views differ.
+has the same footprint, pins and supply as A0. Run 12's B0 database differs from A0 only in the Vt flavour of
+115 cells, swapped in place: every wire, pin and supply shape is A0's. Only the timing views
+differ.
 
-.. list-table:: Steppings (run 11, final extraction)
+.. list-table:: Steppings (final extraction)
    :header-rows: 1
    :widths: 10 12 40 38
 
@@ -404,22 +407,27 @@ has the same footprint, pins and supply as A0. Only the timing views differ.
      - status
    * - A0
      - 980 ps
-     - setup +20.5 ps at SS and hold +5.0 ps at FF (sign-off), met at every corner in both modes
+     - setup +20.5 ps at SS and hold +5.0 ps at FF (sign-off, run 11), met at every corner in both modes
      - ``SIGNOFF PASS`` (run 11, whole run and ``--release``)
    * - B0
      - 940 ps
-     - the A0 database read at 940 ps misses setup by 19.5 ps at SS (TNS -1.17 ns, 171 endpoints)
-     - not signed off, and no B0 round is on record
+     - setup +10.4 ps at SS and hold +5.0 ps at FF (sign-off, run 12), met at every corner in both modes; at
+       980 ps the same database has +50.4 ps at SS
+     - ``SIGNOFF PASS`` (run 12, whole run with ``--record``; ``--release`` not run)
 
-A0 is signed off at 980 ps. B0 is not signed off yet. Until a B0 database passes its own sign-off at 940 ps,
-the chip should plan on A0's clock.
+Both bins are signed off. B0 meets 940 ps with 10.4 ps to spare at SS, less than A0's 20.5 ps at 980 ps, and
+its hold at FF is the same 5.0 ps. The chip can plan on 940 ps for B0 parts.
 
 Hand-off views
 ==============
 
 ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC by mode for both the A0
-and the B0 database, as described in *Hand-off views*. No run on record has written them yet: run 11 signed off
-the A0 database, and no B0 database exists yet. The scan chain order is not among the views.
+and the B0 database, as described in *Hand-off views*, with a ``handoff.txt`` that names each database with
+its stepping, commit, run, sign-off verdict and disturbed-instance count. The A0 views were written from run
+11's base database in the session of run 12: the SS, TT and FF Liberty views differ as they should (the
+clock-to-output of ``rreq_valid`` at its smallest load is 293.3, 210.1 and 163.7 ps). The B0 views are written by ``make views-eco`` from run 12's ECO database, and
+were written in run 12 with its sign-off verdict in ``handoff.txt``. The scan chain
+order is not among the views.
 
 Known weaknesses and what was not run
 =====================================
@@ -431,7 +439,7 @@ Known weaknesses and what was not run
    * - item
      - state
    * - sign-off verdict
-     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: no sign-off.
+     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``.
    * - slew at SS
      - Closed in run 11: no pin over the 320 ps limit at any corner (worst 276.1 ps at SS). Run 10's eight pins
        were gates with a constant output, which the flow now ties off after the floorplan.
@@ -439,8 +447,9 @@ Known weaknesses and what was not run
      - 115,033 placed instances (run 11) against the specification's estimate of about 50,000, corrected to
        about 115,000 after the first synthesis. The outline is fixed and not affected.
    * - B0 timing
-     - -19.5 ps, TNS -1.17 ns at 940 ps on the A0 database (run 11). No B0 round is on record, routed or
-       signed off.
+     - +10.4 ps at SS on run 12's ECO database (sign-off), half of A0's margin at 980 ps. The ECO stage's own
+       reading was +4.5 ps; the 5.9 ps between it and the sign-off's was not traced. Why the resizer dropped
+       the wires of swapped cells' nets (run 12, round 2) was not found; the stage now holds them aside.
    * - SRAM models
      - The macros have one typical Liberty view, used at every corner with a 10% derate. Timing through the
        macros, the macro power and the static drop are estimates.
@@ -448,11 +457,13 @@ Known weaknesses and what was not run
      - The kit has one set of extraction rules, so one SPEF serves every corner.
    * - router markers
      - The router's own checker reports markers that the sign-off's DRC does not flag (1,698 in run 08 on run
-       07's database). The sign-off's DRC passes on runs 07, 08, 10 and 11.
+       07's database, 4,337 on run 11's in run 12's first ECO round). The sign-off's DRC passes on runs 07, 08,
+       10, 11 and 12. B0 was not routed again, so no router ran on it.
    * - clock rules in the ECO route
-     - The route of run 10's repair round lifted the clock nets' non-default rules. The sign-off's routing check
-       does not show whether the rules were kept where a clock net was rerouted.
+     - The route of run 10's repair round lifted the clock nets' non-default rules. Run 12's ECO holds the clock
+       wires as fixed in any route, and its B0 database was not routed at all: ``make check-frozen`` finds all
+       2,452 clock nets' wires as in the base.
    * - not run
      - Electromigration and current density, power at SS, FF, 940 ps and idle, the
-       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above, the hand-off
-       views and any B0 sign-off.
+       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above, ``--release`` on
+       B0, and the release run that rebuilds both databases from an empty build folder.

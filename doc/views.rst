@@ -25,6 +25,11 @@ rebuilt from the databases.
      - final netlist (``6_final.v``) without physical-only cells
    * - ``gather_engine.spef``
      - parasitics of the final report's extraction
+   * - ``handoff.txt``
+     - names the database: stepping and clock, the database file and when it was written, the commit, the run
+       (``make views RUN=N``), the sign-off verdict from ``build/reports/signoff_base.txt`` or
+       ``signoff_eco.txt`` (written by ``make signoff``), and the instances that the ECO disturbed against the
+       base from ``make check-frozen`` (0 for the base). A missing verdict or count is written as missing.
    * - ``gather_engine_func.sdc``, ``gather_engine_shift.sdc``
      - the mode's constraints as read on the routed block, written back by ``write_sdc`` with the port
        delays resolved against this layout's mean clock arrival

@@ -3,7 +3,8 @@ Runs
 ====
 
 The RTL is frozen at commit 4e35bdd. Every run from 04 on is made on that RTL. The netlist is frozen at commit
-14bc231, whose flow built run 11's signed-off base database (A0).
+14bc231, whose flow built run 11's signed-off base database (A0). Run 12 built the B0 database from it by
+timing ECO rounds at 940 ps.
 
 Each run that decided something has a record in this folder. Figures are at the slow corner (SS) at 980 ps
 unless the column says otherwise. Placed and clock-tree figures use placement parasitics, and the SRAM figures
@@ -109,3 +110,12 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - none
      - 115,033 instances, 47.3% at the floorplan
+   * - :doc:`12 <12_b0_eco>`
+     - B0 timing ECO at 940 ps on run 11's base: round 1 (sizing, routed) and round 2 (Vt swaps in place, no
+       route); whole sign-off of the B0 database: ``SIGNOFF PASS``
+     - +10.4 ps at 940 ps (sign-off)
+     - 0
+     - +5.0 ps (sign-off)
+     - none (no route)
+     - none (no route)
+     - 115,033 instances, 115 Vt swaps (0.10%)

@@ -15,35 +15,36 @@ crossbar east of it. The routed picture is in the run record (`runs/11/final.png
 
 ## Targets and results
 
-| target | limit | measured | run |
-|---|---|---|---|
-| core clock, A0, `func` at SS | 980 ps, setup and hold met | setup +20.5 ps, TNS 0; hold +23.7 ps (sign-off, final extraction) | 11 |
-| core clock, A0, `func` at TT and FF | setup and hold met | TT setup +183.5 ps, hold +14.5 ps; FF setup +254.3 ps, hold +5.0 ps (sign-off) | 11 |
-| `shift` at SS, TT and FF | 10 ns, setup and hold met | setup +7,462.8, +7,602.9 and +7,662.2 ps; hold +23.7, +14.5 and +5.0 ps (sign-off) | 11 |
-| sign-off verdict, A0 | SIGNOFF PASS | SIGNOFF PASS, whole run and again with `--release`; no open item | 11 |
-| core clock, B0 | 940 ps after ECO | not reached: the A0 base at 940 ps misses setup by 19.5 ps at SS, TNS -1.17 ns, 171 endpoints (`make timing-final`); no B0 round has run | 11 |
-| B0 headroom, crossbar endpoints at 940 ps | none stated | 91 at or below 0, 251 within 0 to 20 ps, 609 within 20 to 40, 2,186 within 40 to 80, of 6,681; 778 distinct drivers on all 171 failing paths; SLVT 0.72% (`make b0-headroom`) | 11 |
-| throughput, 16-byte fragments | 522 Gb/s at 980 ps | 522.4 Gb/s (RTL) | 01 |
-| throughput, 8-byte fragments | 261 Gb/s at 980 ps | 261.2 Gb/s (RTL) | 01 |
-| throughput, 129-byte contiguous fragments | one beat a cycle | 120 beats in 122 cycles (RTL) | 01 |
-| latency, read data to output | 10 core cycles | 5 cycles (RTL) | 01 |
-| mutants caught | 85% | 86.7% (26 of 30) by the design's own twelve runs; control logic 19 of 20 | 11 |
-| line and branch coverage | 90% | 99.8% and 99.7% | 11 |
-| clock insertion and spread, core_clk | none stated | SS 414.0 to 603.5 ps (spread 189.5), TT 309.6 to 461.8 (152.2), FF 251.6 to 383.1 (131.5), over all registers and macro clock pins; mean at the registers 473.9, 357.6 and 292.7 ps (run 10: SS spread 229.7) | 11 |
-| clock insertion and spread, apb_clk | none stated | SS 121.7 to 165.0 ps, TT 90.7 to 122.2, FF 73.3 to 98.0 | 11 |
-| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 53.7 ps; port skew 19.6 ps at SS (sign-off) | 11 |
-| data-pin slew, capacitance, fanout | 320 ps at every corner; library limits | none over at SS, TT or FF (worst slew 276.1 ps at SS; run 10: 8 pins over at SS) | 11 |
-| placed instances | about 50,000 estimated; plan corrected after the first synthesis to about 115,000 (103,500 to 126,500) | 115,033: 115,013 cells and 20 macros | 11 |
-| starting utilization | 47% | 47.3% at the floorplan | 11 |
-| SLVT share | 32% of cells | 0.72% (824 cells) | 11 |
-| core and die area | die at most 46,811 um2 | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um (46,810 um2) | 11 |
-| global routing overflow, M1 to M7 | none | none (M2 51.39%, total 32.29%) | 11 |
-| router violations | none | none (seven passes; the post-route repair's route six); sign-off's routing check passes | 11 |
-| DRC and LVS | clean | both pass | 11 |
-| static IR drop | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV), mesh built at the floorplan | 11 |
-| power on the workload | none stated | 188.0 mW at TT over the 1,595 ns workload run, sign-off estimate | 11 |
+A0 figures are from run 11's base database, B0 figures from run 12's ECO database, unless the cell names
+another run. Timing figures are the sign-off's, on the final extraction. Runs are recorded in `runs/` (table
+in `runs/index.rst`), and open items stand in `signoff/pending`.
 
-Runs are recorded in `runs/` (table in `runs/index.rst`). Open items stand in `signoff/pending`.
+| target | limit | A0, 980 ps (run 11) | B0, 940 ps (run 12) |
+|---|---|---|---|
+| `func` at SS | setup and hold met | setup +20.5 ps, TNS 0; hold +23.7 ps | setup +10.4 ps, TNS 0; hold +23.7 ps |
+| `func` at TT and FF | setup and hold met | TT setup +183.5, hold +14.5 ps; FF setup +254.3, hold +5.0 ps | TT setup +160.2, hold +14.5 ps; FF setup +221.6, hold +5.0 ps |
+| `shift` at SS, TT and FF | 10 ns, setup and hold met | setup +7,462.8, +7,602.9 and +7,662.2 ps; hold +23.7, +14.5 and +5.0 ps | setup +7,485.5, +7,613.8 and +7,666.5 ps; hold +23.7, +14.5 and +5.0 ps |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, whole run and again with `--release` | SIGNOFF PASS, whole run with `--record` (run 12); `--release` not run |
+| instances touched by the ECO | at most 4% of the base's | 0 (the base) | 115 of 115,033 (0.10%): Vt swaps in place; none added, removed, moved or sized |
+| SLVT share | 32% of cells | 0.72% (824 cells) | 0.82% (939 cells) |
+| throughput, 16-byte fragments | 522 Gb/s at A0, 545 Gb/s at B0 | 522.4 Gb/s (RTL bench, run 01) | 544.7 Gb/s (sign-off bench figure at 940 ps) |
+| throughput, 8-byte fragments | 261 Gb/s at A0 | 261.2 Gb/s (RTL bench, run 01) | 272.3 Gb/s: run 01's cycle count at 940 ps |
+| throughput, 129-byte contiguous fragments | one beat a cycle | 120 beats in 122 cycles (RTL, run 01) | same RTL and netlist |
+| latency, read data to output | 10 core cycles | 5 cycles (RTL, run 01) | same |
+| mutants caught | 85% | 86.7% (26 of 30) by the design's own twelve runs; control logic 19 of 20 | same RTL |
+| line and branch coverage | 90% | 99.8% and 99.7% | same RTL |
+| clock insertion, core_clk | none stated | SS 414.0 to 603.5 ps (spread 189.5), TT 309.6 to 461.8, FF 251.6 to 383.1, over all registers and macro clock pins; mean at the registers 473.9, 357.6 and 292.7 ps | the same tree: no clock net, clock cell or sink changed (`make check-frozen`) |
+| clock insertion, apb_clk | none stated | SS 121.7 to 165.0 ps, TT 90.7 to 122.2, FF 73.3 to 98.0 | the same tree |
+| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 53.7 ps; port skew 19.6 ps at SS | passes (sign-off `clocks` and `electrical`); clock wires and cells as A0 |
+| data-pin slew, capacitance, fanout | 320 ps at every corner; library limits | none over at SS, TT or FF (worst slew 276.1 ps at SS) | none over (sign-off `electrical`, 13 of 13) |
+| placed instances | about 50,000 estimated; plan corrected after the first synthesis to about 115,000 (103,500 to 126,500) | 115,033: 115,013 cells and 20 macros | same count |
+| starting utilization | 47% | 47.3% at the floorplan | same outline and cells |
+| core and die area | die at most 46,811 um2 | core 272.16 x 168.48 um (45,854 um2), die 274.32 x 170.64 um (46,810 um2) | same |
+| global routing overflow, M1 to M7 | none | none (M2 51.39%, total 32.29%) | no route: every wire is the base's |
+| router violations | none | none (seven passes; the post-route repair's route six) | no route |
+| DRC and LVS | clean | both pass | both pass (DRC on 101 of 504 windows, as for A0) |
+| static IR drop | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) | VDD 1.83% (12.8 mV), VSS 1.81% (12.7 mV) at 940 ps |
+| power on the workload | none stated | 188.0 mW at TT over the 1,595 ns workload run, sign-off estimate | 193.4 mW at TT over the workload run at 940 ps, sign-off estimate |
 
 ## RTL freeze
 
@@ -62,12 +63,17 @@ base stages. B0 is built only by timing ECO rounds on a copy of the base (`make 
 
 ## Status
 
-A0 (980 ps) is signed off on run 11's base database; every figure in the table is from run 11 unless its row
-names another run. B0 (940 ps) is open: no ECO round has run. On the base, 171 endpoints miss 940 ps at SS
-(WNS -19.5 ps, TNS -1.17 ns), 91 of them in the crossbar and 80 in the interval cache and input buffer, against
-42 on run 10's database. The hand-off views have not been written and the release run has not run. A rebuild
-of both databases with both sign-offs takes about nine hours on this machine at run 11's stage times, which is
-longer than a session; see the run record, Time for a rebuild.
+A0 (980 ps) is signed off on run 11's base database, and B0 (940 ps) on run 12's ECO database, each by a
+whole `signoff run ... --record` with `signoff/pending` empty. The figures in the table come from the
+databases built at commit 14bc231 (base) and commit bbf990f (ECO stage).
+B0 differs from A0 only in 115 Vt swaps in place: every wire, pin, clock cell and supply shape is
+A0's (`runs/12_b0_eco.rst`).
+
+Open: release 1.0. One `make signoff` from an empty `build/` rebuilds both
+databases and signs both off; at run 11's and run 12's stage times that is about eight hours on this machine
+(base stages about 6.5 hours, the ECO 26 minutes, both sign-offs side by side about an hour), longer than the
+five and a half hours planned, so it has not run, and `v1.0` is not tagged. `signoff run --release` has run
+on A0 only. The B0 views were written by `make views-eco`; the release run writes both again.
 
 ## Flow
 
@@ -76,9 +82,9 @@ longer than a session; see the run record, Time for a rebuild.
 | `make synth`, `floorplan`, `place` | OpenROAD-flow-scripts stages, each redone only when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `finish` | clock tree, global route, detailed route, fill and GDS; the tree and global route repair with the margins of `CTS_SETTINGS` and `ROUTE_SETTINGS`, the latter in `flow/grt_post.tcl`; `DRT_LAST_ITERATION=N` stops the router after pass N |
 | `make postroute` | post-route repair of the routed database, the base flow's last stage (`flow/postroute.tcl`: repair on the extraction, changed nets estimated from placement; legalization of the changed cells; pass-by-pass route of the changed nets with the clock rules lifted), final report and GDS; its `6_final` is the base database |
-| `make eco` | B0 timing ECO round at 940 ps on a copy of the base database (`flow/eco.tcl`: shared drivers of the crossbar's wall first, then sizing and Vt swap within a margin; only changed cells move; clock nets and cells held; touched nets routed pass by pass and the clock wires compared with the base); its `6_final` is the ECO database |
+| `make eco` | B0 timing ECO round at 940 ps on a copy of the base database (`flow/eco.tcl`): the most shared drivers on the failing paths first, then Vt swaps within a margin; swaps to a master of another layout taken back; the base's extraction read again after each repair, which is exact since every wire stays; clock nets and cells held; a route only for nets that lost their pins' shapes, with the clock wires fixed; its `6_final` is the ECO database |
 | `make check-frozen` | compares the ECO database with the base: macros, supply shapes, clock wires and cells, the touched count by kind against 4% and the SLVT share (`scripts/check_frozen.py`) |
-| `make views` | hand-off views of both databases in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode; listed in `doc/views.rst`) |
+| `make views` | hand-off views of both databases in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, and `handoff.txt` naming the database, its run (`RUN=N`), verdict and disturbed instances; listed in `doc/views.rst`) |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
 | `make timing`, `congestion`, `picture` | placed timing at 980 and 940 ps, a global-route estimate, the layout picture |
 | `make signoff` | every stage to the base and the ECO database, then both sign-offs side by side (seven threads each), the frozen-structure check, the views and the own scripts below on each database |
