@@ -305,10 +305,11 @@ picture: place
 		XDG_RUNTIME_DIR=/tmp/runtime-$$USER openroad -no_init -exit $(CURDIR)/scripts/layout_picture.tcl
 
 # Whole sign-off
-# Rebuilds every stage to the base and the ECO database when its inputs changed, then runs both
-# sign-offs side by side (seven threads each; the detailed routes of both stages are over by
-# then, so no router runs beside them), the frozen-structure check, the views, and the project's
-# own scripts on each database. All of them run, and any failure fails the target.
+# Rebuilds every stage to the base database when its inputs changed. The base's sign-off then
+# runs on cores 8-14 beside the ECO stage on cores 0-7 (the ECO routes nothing unless a change
+# needs it, and the base's detailed route is over by then), and the ECO database's sign-off
+# follows the ECO on cores 0-7. The frozen-structure check, the views and the project's own
+# scripts on each database come last. All of them run, and any failure fails the target.
 # DB selects the database of the own scripts: base (A0) or eco (B0).
 DB ?= base
 ifeq ($(DB),eco)
@@ -367,10 +368,13 @@ own-scripts:
 		$(MAKE) --no-print-directory DB=$(DB) $$step || { echo "own-scripts: $$step failed on $(DB)"; status=1; }; \
 	done; exit $$status
 
-signoff: postroute eco
+signoff: postroute
 	@status=0; mkdir -p $(REPORTS); \
-	signoff run signoff/gather_engine.toml -j 7 --out build/signoff/full > $(REPORTS)/signoff_base.txt 2>&1 & base=$$!; \
-	signoff run signoff/gather_engine_eco.toml -j 7 --out build/signoff/eco > $(REPORTS)/signoff_eco.txt 2>&1 & eco=$$!; \
+	taskset -c 8-14 signoff run signoff/gather_engine.toml -j 7 --out build/signoff/full \
+		> $(REPORTS)/signoff_base.txt 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	taskset -c 0-7 signoff run signoff/gather_engine_eco.toml -j 7 --out build/signoff/eco \
+		> $(REPORTS)/signoff_eco.txt 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	tail -3 $(REPORTS)/signoff_base.txt $(REPORTS)/signoff_eco.txt; \
 	$(MAKE) --no-print-directory check-frozen || status=1; \
