@@ -413,7 +413,7 @@ differ.
      - 940 ps
      - setup +10.4 ps at SS and hold +5.0 ps at FF (sign-off, run 12), met at every corner in both modes; at
        980 ps the same database has +50.4 ps at SS
-     - ``SIGNOFF PASS`` (run 12, whole run with ``--record``; ``--release`` not run)
+     - ``SIGNOFF PASS`` (run 12, whole run with ``--record``, and again with ``--release``)
 
 Both bins are signed off. B0 meets 940 ps with 10.4 ps to spare at SS, less than A0's 20.5 ps at 980 ps, and
 its hold at FF is the same 5.0 ps. The chip can plan on 940 ps for B0 parts.
@@ -439,7 +439,7 @@ Known weaknesses and what was not run
    * - item
      - state
    * - sign-off verdict
-     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``.
+     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``, and again with ``--release``.
    * - slew at SS
      - Closed in run 11: no pin over the 320 ps limit at any corner (worst 276.1 ps at SS). Run 10's eight pins
        were gates with a constant output, which the flow now ties off after the floorplan.
@@ -465,5 +465,4 @@ Known weaknesses and what was not run
        2,452 clock nets' wires as in the base.
    * - not run
      - Electromigration and current density, power at SS, FF, 940 ps and idle, the
-       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above, ``--release`` on
-       B0, and the release run that rebuilds both databases from an empty build folder.
+       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above, and the release run that rebuilds both databases from an empty build folder.

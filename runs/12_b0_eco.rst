@@ -397,3 +397,11 @@ Time for a release run
 Round 2d's stage took 26 minutes, and a whole sign-off about an hour. With run 11's base stages (about 6.5
 hours to the post-route repair) a ``make signoff`` from an empty build folder is therefore about eight hours,
 against the five and a half hours that the release plan allows. The release run has not been run.
+
+Release bars on B0
+------------------
+
+``signoff run signoff/gather_engine_eco.toml --release -j 7 --out build/signoff/rel_eco12``, on cores 8 to 14
+at commit 956a273 on the same database, with ``signoff/pending`` empty: ``SIGNOFF PASS``, 30 passed (antenna,
+rebuilt, levels and faults not applicable), in 70 minutes. Its figures equal the recorded run's: setup
++10.4 ps, hold +5.0 ps, power 193.44 mW, touched 0.0999%, bench 544.7 Gb/s.

@@ -112,7 +112,7 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - 115,033 instances, 47.3% at the floorplan
    * - :doc:`12 <12_b0_eco>`
      - B0 timing ECO at 940 ps on run 11's base: round 1 (sizing, routed) and round 2 (Vt swaps in place, no
-       route); whole sign-off of the B0 database: ``SIGNOFF PASS``
+       route); whole sign-off of the B0 database: ``SIGNOFF PASS`` (also with ``--release``)
      - +10.4 ps at 940 ps (sign-off)
      - 0
      - +5.0 ps (sign-off)

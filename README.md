@@ -24,7 +24,7 @@ in `runs/index.rst`), and open items stand in `signoff/pending`.
 | `func` at SS | setup and hold met | setup +20.5 ps, TNS 0; hold +23.7 ps | setup +10.4 ps, TNS 0; hold +23.7 ps |
 | `func` at TT and FF | setup and hold met | TT setup +183.5, hold +14.5 ps; FF setup +254.3, hold +5.0 ps | TT setup +160.2, hold +14.5 ps; FF setup +221.6, hold +5.0 ps |
 | `shift` at SS, TT and FF | 10 ns, setup and hold met | setup +7,462.8, +7,602.9 and +7,662.2 ps; hold +23.7, +14.5 and +5.0 ps | setup +7,485.5, +7,613.8 and +7,666.5 ps; hold +23.7, +14.5 and +5.0 ps |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, whole run and again with `--release` | SIGNOFF PASS, whole run with `--record` (run 12); `--release` not run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, whole run and again with `--release` | SIGNOFF PASS, whole run with `--record`, and again with `--release` (run 12) |
 | instances touched by the ECO | at most 4% of the base's | 0 (the base) | 115 of 115,033 (0.10%): Vt swaps in place; none added, removed, moved or sized |
 | SLVT share | 32% of cells | 0.72% (824 cells) | 0.82% (939 cells) |
 | throughput, 16-byte fragments | 522 Gb/s at A0, 545 Gb/s at B0 | 522.4 Gb/s (RTL bench, run 01) | 544.7 Gb/s (sign-off bench figure at 940 ps) |
@@ -72,8 +72,9 @@ A0's (`runs/12_b0_eco.rst`).
 Open: release 1.0. One `make signoff` from an empty `build/` rebuilds both
 databases and signs both off; at run 11's and run 12's stage times that is about eight hours on this machine
 (base stages about 6.5 hours, the ECO 26 minutes, both sign-offs side by side about an hour), longer than the
-five and a half hours planned, so it has not run, and `v1.0` is not tagged. `signoff run --release` has run
-on A0 only. The B0 views were written by `make views-eco`; the release run writes both again.
+five and a half hours planned, so it has not run, and `v1.0` is not tagged. `signoff run --release` has run on
+both: A0 in run 11, and B0 on run 12's ECO database at commit 956a273 (SIGNOFF PASS, 30 passed, 70 minutes
+at seven threads). The B0 views were written by `make views-eco`; the release run writes both again.
 
 ## Flow
 
