@@ -12,7 +12,8 @@ or empty case file for either seed fails the run. The second seed's random draws
 with that seed alone, because only the vectors and the bench's main thread are seeded again. A single seed can
 still be run with ``+seed=N``.
 
-All twelve runs pass in the sign-off bench check (``build/signoff/mutants-1``). Each takes well under the 40
+All twelve runs pass in the sign-off bench check (``build/signoff/mutants-1``; the cache run's row is from
+the check after its third part was added, below). Each takes well under the 40
 seconds that ``design.json`` allows, and all twelve take about 0.9 s together in Verilator, plus the build.
 
 .. list-table:: Bench runs in the sign-off bench check
@@ -38,8 +39,8 @@ seconds that ``design.json`` allows, and all twelve take about 0.9 s together in
      - 1,893
      - 0.072
    * - ``+test=cache``
-     - 3,505
-     - 0.093
+     - 5,628
+     - 0.160
    * - ``+test=errors``
      - 1,587
      - 0.039
@@ -98,7 +99,7 @@ and fails a fast part that has none.
      - 1 to 31, three reads in four at 1
      - 22 of 85
    * - cache
-     - 9 to 41
+     - 9 to 41; 13 in the last part
      - 0
    * - pages
      - 7 to 31
@@ -226,6 +227,30 @@ ports, but the sign-off command could not prove them equivalent, so they stay li
        at most one, and a count of four with the buffer looking empty does not occur.
    * - 99 (control): byte merge, ``count != 0`` stuck at 1
      - With a count of zero the run mask is already empty.
+
+Mutant 97 (control), ``hold_valid`` inverted in one bank's hold write (``interval_cache.sv``, line 380), was
+caught by the errors run at 980 ps but survived every run at 940 ps, in run 12's B0 sign-off and in its
+release-bar run. A refill beat that arrives while the expander reads an entry of the same bank leaves that
+bank's entry in the hold register, which writes it in the next cycle. With the mutant, the entry is written
+only after ``hold_valid`` falls, and it is lost when the next beat is held at once. That happens while a
+refill streams: the cache takes a beat every two cycles, and the expander reads an entry every cycle. The
+runs then held entries mostly in even banks, because the expander read two entries per held beat from an even
+start, so an entry of an odd bank was lost only where the random host's timing happened to put one there.
+The clock period moves that timing, since the APB clock stays at 10 ns.
+
+The cache run now ends with a third part, from a host of fixed latency that never stalls. Five lists of 64
+entries, each entry one or two 64-byte fragments, are read once to bring them into the cache. Each is then read
+again, followed by a list of 64 single-fragment entries that misses. The missed list's refill beats arrive
+while the expander reads the cached list, whose entries take one or two beats each, so the held bank moves
+over odd and even banks. Each missed list is read after its refill, so a lost entry shows as a wrong
+payload read. On a probe build of the RTL with the mutation placed in each of the eight banks in turn, the
+cache run caught all eight at each of nine clock periods from 0.85 to 1.1 ns. Before the third part was
+added, the banks other than 0, 2, 4 and 6 were caught only at 980 ps, by the errors run and the cache run.
+The probe build is not part of the project. ``signoff run ... --only coverage,mutants`` then caught mutant 97
+in both configurations: by the errors run in ``signoff/gather_engine.toml`` and by the cache run in
+``signoff/gather_engine_eco.toml``. The scores are 86.7% over all modules (26 of 30) and 95% in control logic
+(19 of 20) in both, and coverage is unchanged. The bench's figures are unchanged too: 522.4 and 261.2 Gb/s at
+980 ps, 544.7 and 272.3 Gb/s at 940 ps.
 
 The landing bypass of the fragment queue's next advance (mutant 21, ``land_mask[move_entry]`` stuck at 0 in
 ``advance_move``) is caught by the next-cycle run alone. A stale advance is used only when the group after the

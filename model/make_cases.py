@@ -232,6 +232,24 @@ def cache():
     case.parameters[1] = len(case.requests)
     for index, handle in enumerate(generator.sample(handles, len(handles))):
         case.request(payload(index) + 0x30000, handle)
+
+    # Then lists of 64 entries whose refill beats arrive while the expander reads another list from the
+    # cache. Each such beat leaves the entry of the bank being read in the hold register. The read lists'
+    # entries take one or two beats each, so the bank being read moves over odd and even banks.
+    case.parameters[2] = len(case.requests)
+    resident = list(range(71, 76))
+    missed = list(range(76, 81))
+    for handle in resident:
+        case.set_list(handle, [Entry(generator.randrange(0, 256) + 512 * position, 64,
+                                     generator.choice([1, 2]), 64, False) for position in range(64)])
+    for handle in missed:
+        case.set_list(handle, [Entry(generator.randrange(0, 256) + 512 * position, 8, 1, 0, False)
+                               for position in range(64)])
+    for index, handle in enumerate(resident):
+        case.request(payload(index) + 0x40000, handle)
+    for index, (first, second) in enumerate(zip(resident, missed)):
+        case.request(payload(index) + 0x50000, first)
+        case.request(payload(index) + 0x60000, second)
     return case
 
 

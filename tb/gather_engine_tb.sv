@@ -991,7 +991,18 @@ module gather_engine_tb;
     apb_write(CTRL, 32'h3);
     apb_write(CTRL, 32'h1);
     core_cycles(20);
-    run_requests(parameter_1, request_count);
+    run_requests(parameter_1, parameter_2);
+
+    // long lists that miss while another list is read from the cache, so that refill beats arrive while
+    // the expander reads entries of every bank; the host answers after a fixed latency and never stalls,
+    // so this part does not rest on the random draws
+    rreq_ready_percent = 100;
+    rreq_ready_bursts = 1'b0;
+    tx_ready_percent = 100;
+    latency_min = 13;
+    latency_max = 13;
+    core_cycles(20);
+    run_requests(parameter_2, request_count);
   endtask
 
   task automatic run_latency();
