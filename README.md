@@ -69,12 +69,14 @@ databases built at commit 14bc231 (base) and commit bbf990f (ECO stage).
 B0 differs from A0 only in 115 Vt swaps in place: every wire, pin, clock cell and supply shape is
 A0's (`runs/12_b0_eco.rst`).
 
-Open: release 1.0. One `make signoff` from an empty `build/` rebuilds both
-databases and signs both off; at run 11's and run 12's stage times that is about eight hours on this machine
-(base stages about 6.5 hours, the ECO 26 minutes, both sign-offs side by side about an hour), longer than the
-five and a half hours planned, so it has not run, and `v1.0` is not tagged. `signoff run --release` has run on
-both: A0 in run 11, and B0 on run 12's ECO database at commit 956a273 (SIGNOFF PASS, 30 passed, 70 minutes
-at seven threads). The B0 views were written by `make views-eco`; the release run writes both again.
+Open: release 1.0, and `v1.0` is not tagged. The release run (run 13, `runs/13_release_run.rst`) is one
+`make signoff` from an empty `build/` in a fresh clone. It started at commit 51048c7 and rebuilds both databases,
+signs both off, and writes the views and the own scripts' reports. At run 11's and run 12's stage times it takes
+about eight hours on this machine: base stages about 6.5 hours, the ECO 26 minutes, and the sign-offs about
+80 minutes. That is longer than the five and a half hours planned and longer than a session. Its stages so far
+repeat run 11's logs line for line. It goes on from its content-keyed stage cache. `signoff run --release` has
+run on both databases: A0 in run 11, and B0 on run 12's ECO database at commit 956a273 (SIGNOFF PASS, 30 passed,
+70 minutes at seven threads). The B0 views were written by `make views-eco`; the release run writes both again.
 
 ## Flow
 
@@ -88,7 +90,7 @@ at seven threads). The B0 views were written by `make views-eco`; the release ru
 | `make views` | hand-off views of both databases in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, and `handoff.txt` naming the database, its run (`RUN=N`), verdict and disturbed instances; listed in `doc/views.rst`) |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
 | `make timing`, `congestion`, `picture` | placed timing at 980 and 940 ps, a global-route estimate, the layout picture |
-| `make signoff` | every stage to the base and the ECO database, then both sign-offs side by side (seven threads each), the frozen-structure check, the views and the own scripts below on each database |
+| `make signoff` | every stage to the base and the ECO database; the base's sign-off beside the ECO stage, then the ECO database's (seven threads each), the frozen-structure check, the views and the own scripts below on each database |
 | `make own-scripts DB=base` or `DB=eco` | the own scripts below on one database, reports in `build/reports/base` or `build/reports/eco`; each of them takes `DB` too (base by default) |
 | `make targets` | placed instances, starting utilization and SLVT share (`scripts/check_targets.py`); `make targets-test` shows the check failing on bad inputs |
 | `make floorplan-picture` | picture of the final database by unit, with macros and pins and without routing (`scripts/floorplan_picture.py`, klayout through `$PYTHON_EXE`) |
