@@ -465,4 +465,5 @@ Known weaknesses and what was not run
        2,452 clock nets' wires as in the base.
    * - not run
      - Electromigration and current density, power at SS, FF, 940 ps and idle, the
-       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above, and the release run that rebuilds both databases from an empty build folder.
+       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above. The release run that rebuilds both
+       databases from an empty build folder (run 13) has not ended.
