@@ -368,12 +368,14 @@ own-scripts:
 		$(MAKE) --no-print-directory DB=$(DB) $$step || { echo "own-scripts: $$step failed on $(DB)"; status=1; }; \
 	done; exit $$status
 
+# SIGNOFF_FLAGS=--release judges both databases by the release bars, with nothing open.
+SIGNOFF_FLAGS ?=
 signoff: postroute
 	@status=0; mkdir -p $(REPORTS); \
-	taskset -c 8-14 signoff run signoff/gather_engine.toml -j 7 --out build/signoff/full \
+	taskset -c 8-14 signoff run signoff/gather_engine.toml $(SIGNOFF_FLAGS) -j 7 --out build/signoff/full \
 		> $(REPORTS)/signoff_base.txt 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	taskset -c 0-7 signoff run signoff/gather_engine_eco.toml -j 7 --out build/signoff/eco \
+	taskset -c 0-7 signoff run signoff/gather_engine_eco.toml $(SIGNOFF_FLAGS) -j 7 --out build/signoff/eco \
 		> $(REPORTS)/signoff_eco.txt 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
 	tail -3 $(REPORTS)/signoff_base.txt $(REPORTS)/signoff_eco.txt; \
