@@ -7,7 +7,8 @@ Command: ``make signoff RUN=13`` in a fresh clone of commit 51048c7 at ``/work/r
 with eight threads, as for every base stage since run 04. Each line of the make log was stamped with the time
 as it was written.
 
-State: in progress. The stages below ran in the first session. A session ends all of its runs when it stops,
+State: in progress. The stages below ran in the first session, from synthesis to the routed base before
+the post-route repair (``finish``), in 5 hours 33 minutes. The post-route repair started at 14:36:55. A session ends all of its runs when it stops,
 so the run stops after the last stage that ends in time. It is then resumed from the same build folder, where
 each stage key holds the hashes of its inputs, so a finished stage is not run again unless an input changed.
 
@@ -86,6 +87,21 @@ Stages
      - 3,854
      - 5,026
      - 3,535
+   * - 5_2_route
+     - 14:29:23
+     - 10,555
+     - 43,443
+     - 11,183
+   * - 5_3_fillcell, 6_1_fill, 6_1_merge
+     - 14:30:00 to 14:36:55
+     - 51
+     - 1,265
+     - 57
+   * - 6_report
+     - 14:36:38
+     - 394
+     - 5,142
+     - 407
 
 Same result as run 11
 ---------------------
@@ -95,3 +111,59 @@ out. The logs of placement (3_3 to 3_5), of the clock tree (4_1, 10,336 lines, w
 the repair) and of global routing with its repair (5_1, 1,686 lines) are equal line for line to run 11's. The databases' hashes differ from run 11's, because the
 netlist carries each cell's source file path (``src`` attributes), which names the clone's folder. The
 synthesized netlists are equal once the folder name is taken out.
+
+The router's passes left the same number of violations as run 11's second start, pass by pass:
+
+.. list-table:: Detailed routing by pass
+   :header-rows: 1
+
+   * - pass
+     - violations after it, run 13
+     - minutes, run 13
+     - violations after it, run 11
+     - minutes, run 11
+   * - 0
+     - 39,402
+     - 41.1
+     - 39,402
+     - 39.0
+   * - 1
+     - 4,625
+     - 57.2
+     - 4,625
+     - 61.8
+   * - 2
+     - 3,388
+     - 39.8
+     - 3,388
+     - 44.0
+   * - 3
+     - 124
+     - 23.3
+     - 124
+     - 25.4
+   * - 4 to 6
+     - 2, 2, 0
+     - 8.4
+     - 2, 2, 0
+     - 10.2
+
+The step took 2 hours 56 minutes, against 3 hours 6 minutes in run 11, at 43.4 GB at its peak. The 12 GB swap file was in place, and no swap was in use at any of the reads taken
+during the step. Nothing else ran beside it.
+
+The routed base before the post-route repair (``base/6_final``) equals run 11's:
+
+- ``6_final.def`` (161,359,002 bytes), ``6_final.v`` and ``6_final.sdc`` are equal byte for byte;
+- ``6_final.spef`` differs only in its ``*DATE`` line, and ``6_final.gds`` only in the time stamp of its
+  header.
+
+Compared with ``cmp`` and ``diff`` against run 11's files, which were still in the working build folder.
+
+Still to run
+------------
+
+The post-route repair, the ECO stage, both sign-offs, the frozen-structure check, the views and the own scripts
+on both databases. These take about 3.5 hours at run 11's and run 12's times. The run goes on in the same
+clone and build folder. Its later commits change the bench, its vectors, the documents, the run records and
+the ``signoff`` target of the Makefile, and no stage input. The target then runs with ``SIGNOFF_FLAGS=--release``,
+so both sign-offs judge the release bars. This record will give the commit at which the run ended.

@@ -120,11 +120,12 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none (no route)
      - 115,033 instances, 115 Vt swaps (0.10%)
    * - :doc:`13 <13_release_run>`
-     - release run, ``make signoff`` from an empty build folder at commit 51048c7: in progress, through global
-       routing so far, with logs equal to run 11's
-     - n/a (not yet routed)
-     - n/a
-     - n/a
+     - release run, ``make signoff`` from an empty build folder at commit 51048c7: in progress, through the
+       routed base before the post-route repair (5 h 33 min); its DEF, netlist and SDC equal run 11's byte for
+       byte
+     - not yet judged
+     - not yet judged
+     - not yet judged
      - none (equal to run 11)
-     - not yet
-     - n/a (not yet final)
+     - none after the router's last pass, as run 11
+     - as run 11 (same DEF)
