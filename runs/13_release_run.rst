@@ -7,10 +7,10 @@ Command: ``make signoff RUN=13`` in a fresh clone of commit 51048c7 at ``/work/r
 with eight threads, as for every base stage since run 04. Each line of the make log was stamped with the time
 as it was written.
 
-State: in progress. The stages below ran in the first session, from synthesis to the routed base before
-the post-route repair (``finish``), in 5 hours 33 minutes. The post-route repair started at 14:36:55. A session ends all of its runs when it stops,
-so the run stops after the last stage that ends in time. It is then resumed from the same build folder, where
-each stage key holds the hashes of its inputs, so a finished stage is not run again unless an input changed.
+State: in progress. The stages below ran in the run's first part, from synthesis to the routed base before
+the post-route repair (``finish``), in 5 hours 33 minutes. The post-route repair started at 14:36:55, and the
+end of the machine's working period stopped it. The run goes on from the same build folder. Each stage key
+holds the hashes of its inputs, so a stage that has finished does not run again unless an input changed.
 
 Plan
 ----
@@ -41,7 +41,7 @@ At run 11's and run 12's times, the whole target takes about eight hours:
    * - views and own scripts on both databases
      - about 30
 
-That is longer than the five and a half hours that the release plan allows, and longer than a session. The
+That is longer than the five and a half hours that the release plan allows, and longer than the machine's working period. The
 base stages are frozen (RTL, A0 scripts, macro placement, clock tree and power grid), so no stage was made
 shorter. The router runs at eight threads, as it did for the signed-off base. On the flow's gcd example, one
 and four router threads gave the same DEF. That has not been tried at this size, so the router's thread count
@@ -148,8 +148,9 @@ The router's passes left the same number of violations as run 11's second start,
      - 2, 2, 0
      - 10.2
 
-The step took 2 hours 56 minutes, against 3 hours 6 minutes in run 11, at 43.4 GB at its peak. The 12 GB swap file was in place, and no swap was in use at any of the reads taken
-during the step. Nothing else ran beside it.
+The step took 2 hours 56 minutes, against 3 hours 6 minutes in run 11, at 43.4 GB at its peak. The 12 GB
+swap file was in place, and no swap was in use at any of the reads taken during the step. Nothing else ran
+beside it.
 
 The routed base before the post-route repair (``base/6_final``) equals run 11's:
 

@@ -73,7 +73,7 @@ Open: release 1.0, and `v1.0` is not tagged. The release run (run 13, `runs/13_r
 `make signoff` from an empty `build/` in a fresh clone. It started at commit 51048c7 and rebuilds both databases,
 signs both off, and writes the views and the own scripts' reports. At run 11's and run 12's stage times it takes
 about eight hours on this machine: base stages about 6.5 hours, the ECO 26 minutes, and the sign-offs about
-80 minutes. That is longer than the five and a half hours planned and longer than a session. In its first 5 hours 33 minutes
+80 minutes. That is longer than the five and a half hours planned and longer than the machine's working period. In its first 5 hours 33 minutes
 it rebuilt the routed base before the post-route repair, and that database's DEF, netlist and SDC equal run
 11's byte for byte. It goes on from its content-keyed stage cache, with the post-route repair next. `signoff run --release` has
 run on both databases: A0 in run 11, and B0 on run 12's ECO database at commit 956a273 (SIGNOFF PASS, 30 passed,
