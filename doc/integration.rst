@@ -408,12 +408,13 @@ differ.
    * - A0
      - 980 ps
      - setup +20.5 ps at SS and hold +5.0 ps at FF (sign-off, run 11), met at every corner in both modes
-     - ``SIGNOFF PASS`` (run 11, whole run and ``--release``)
+     - ``SIGNOFF PASS`` (run 11, whole run and ``--release``; run 13, the release run, with ``--release``)
    * - B0
      - 940 ps
      - setup +10.4 ps at SS and hold +5.0 ps at FF (sign-off, run 12), met at every corner in both modes; at
        980 ps the same database has +50.4 ps at SS
-     - ``SIGNOFF PASS`` (run 12, whole run with ``--record``, and again with ``--release``)
+     - ``SIGNOFF PASS`` (run 12, whole run with ``--record``, and again with ``--release``; run 13, the release
+       run, with ``--release``)
 
 Both bins are signed off. B0 meets 940 ps with 10.4 ps to spare at SS, less than A0's 20.5 ps at 980 ps, and
 its hold at FF is the same 5.0 ps. The chip can plan on 940 ps for B0 parts.
@@ -423,10 +424,12 @@ Hand-off views
 
 ``make views`` writes GDS, LEF, Liberty at SS, TT and FF, the netlist, SPEF and SDC by mode for both the A0
 and the B0 database, as described in *Hand-off views*, with a ``handoff.txt`` that names each database with
-its stepping, commit, run, sign-off verdict and disturbed-instance count. The A0 views were written from run
-11's base database in the session of run 12: the SS, TT and FF Liberty views differ as they should (the
-clock-to-output of ``rreq_valid`` at its smallest load is 293.3, 210.1 and 163.7 ps). The B0 views are written by ``make views-eco`` from run 12's ECO database, and
-were written in run 12 with its sign-off verdict in ``handoff.txt``. The scan chain
+its stepping, commit, run, sign-off verdict and disturbed-instance count. The release run (run 13) wrote the
+views of both databases in its ``make signoff`` at commit 1280a0b; its ``handoff.txt`` files name run 13,
+``SIGNOFF PASS`` for each database, 0 disturbed instances for the base and 115 resized for B0. Its LEF,
+Liberty, netlist and SDC views equal byte for byte those written from runs 11's and 12's databases. The SS, TT
+and FF Liberty views differ as they should (the clock-to-output of ``rreq_valid`` at its smallest load is
+293.3, 210.1 and 163.7 ps in the A0 views). The scan chain
 order is not among the views.
 
 Known weaknesses and what was not run
@@ -439,7 +442,7 @@ Known weaknesses and what was not run
    * - item
      - state
    * - sign-off verdict
-     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``, and again with ``--release``.
+     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``, and again with ``--release``. The release run (run 13) rebuilt both databases from an empty build folder, equal to runs 11's and 12's, and both passed with ``--release`` in its ``make signoff``.
    * - slew at SS
      - Closed in run 11: no pin over the 320 ps limit at any corner (worst 276.1 ps at SS). Run 10's eight pins
        were gates with a constant output, which the flow now ties off after the floorplan.
@@ -465,5 +468,5 @@ Known weaknesses and what was not run
        2,452 clock nets' wires as in the base.
    * - not run
      - Electromigration and current density, power at SS, FF, 940 ps and idle, the
-       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above. The release run that rebuilds both
-       databases from an empty build folder (run 13) has not ended.
+       ``scan_en`` transition, test pattern generation, reset pulses shorter than those above. The release run (run 13) took 8 hours 28
+       minutes of stage time in two parts, against the five and a half hours of the release plan.

@@ -396,7 +396,8 @@ Time for a release run
 
 Round 2d's stage took 26 minutes, and a whole sign-off about an hour. With run 11's base stages (about 6.5
 hours to the post-route repair) a ``make signoff`` from an empty build folder is therefore about eight hours,
-against the five and a half hours that the release plan allows. The release run has not been run.
+against the five and a half hours that the release plan allows. The release run is run 13 (8 hours 28
+minutes of stage time, in two parts).
 
 Release bars on B0
 ------------------

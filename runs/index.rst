@@ -120,12 +120,13 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none (no route)
      - 115,033 instances, 115 Vt swaps (0.10%)
    * - :doc:`13 <13_release_run>`
-     - release run, ``make signoff`` from an empty build folder at commit 51048c7: in progress, through the
-       routed base before the post-route repair (5 h 33 min); its DEF, netlist and SDC equal run 11's byte for
-       byte
-     - not yet judged
-     - not yet judged
-     - not yet judged
+     - release run, ``make signoff RUN=13`` from an empty build folder, in two parts: synthesis to the routed
+       base at commit 51048c7, then (same stage keys) post-route repair, ECO, both sign-offs with
+       ``--release``, views and own scripts at commit 1280a0b; A0 and B0 ``SIGNOFF PASS``; both databases
+       equal runs 11's and 12's
+     - +20.5 ps at 980 ps; +10.4 ps at 940 ps (sign-off)
+     - 0
+     - +5.0 ps (sign-off, both)
      - none (equal to run 11)
-     - none after the router's last pass, as run 11
-     - as run 11 (same DEF)
+     - none, as runs 11 and 12
+     - 115,033 instances; B0 115 Vt swaps (0.10%)
