@@ -378,7 +378,7 @@ signoff: postroute
 	taskset -c 0-7 signoff run signoff/gather_engine_eco.toml $(SIGNOFF_FLAGS) -j 7 --out build/signoff/eco \
 		> $(REPORTS)/signoff_eco.txt 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
-	tail -3 $(REPORTS)/signoff_base.txt $(REPORTS)/signoff_eco.txt; \
+	tail -n 3 $(REPORTS)/signoff_base.txt $(REPORTS)/signoff_eco.txt; \
 	$(MAKE) --no-print-directory check-frozen || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory DB=base own-scripts || status=1; \
