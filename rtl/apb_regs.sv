@@ -1,7 +1,8 @@
 // APB slave of the engine's registers, and every crossing between apb_clk and core_clk.
 // Transfers take no wait state: read data, ready and error are registered in the setup phase, so each leaves
-// from a register next to its pin. Enable and flush cross as synchronized levels, the table base as held data,
-// idle and the core's reset state as synchronized levels, and each error class as a four-phase handshake.
+// from a register next to its pin. Enable and flush cross as synchronized levels, the committed table base as
+// held data, idle and the core's reset state as synchronized levels, and each error class as a four-phase
+// handshake.
 module apb_regs (
     input  logic        pclk,
     input  logic        preset_n,
@@ -97,8 +98,28 @@ module apb_regs (
         end
     end
 
-    // The core samples the base only at the rising edge of its synchronized enable
-    assign table_base = {base_high, base_low, 9'd0};
+    // Committed base, loaded by the write that raises ENABLE
+    // It has no reset, and nothing else loads it, so the core, which samples it at every rising edge of the
+    // enable that it sees (also when a core reset ends with ENABLE high), only ever gets a base written as a
+    // whole and committed at least two clk cycles earlier.
+    logic commit_base;
+    logic commit_clk;
+    logic [63:9] base_committed;
+
+    assign commit_base = write_ctrl && apb_pwdata[0] && !ctrl_enable;
+
+    clock_gate commit_gate (
+        .clk        (pclk),
+        .enable     (commit_base),
+        .test_enable(scan_en),
+        .gated_clk  (commit_clk)
+    );
+
+    always_ff @(posedge commit_clk) begin
+        base_committed <= {base_high, base_low};
+    end
+
+    assign table_base = {base_committed, 9'd0};
 
     // Levels into the core
     sync_2ff enable_sync (
@@ -117,7 +138,7 @@ module apb_regs (
 
     // Levels into the APB domain
     logic status_idle;
-    logic status_core_running;
+    logic status_core_reset;
     logic status_enabled;
 
     sync_2ff idle_sync (
@@ -127,11 +148,12 @@ module apb_regs (
         .q      (status_idle)
     );
 
+    // The in-reset level, so that an APB reset alone reads CORE_RESET 0
     sync_2ff core_reset_sync (
         .clk    (pclk),
         .reset_n(preset_n),
-        .d      (core_reset_n),
-        .q      (status_core_running)
+        .d      (!core_reset_n),
+        .q      (status_core_reset)
     );
 
     sync_2ff enabled_sync (
@@ -215,7 +237,7 @@ module apb_regs (
         address_valid = 1'b1;
         case (apb_paddr)
             ADDR_CTRL: read_value = {30'd0, ctrl_flush, ctrl_enable};
-            ADDR_STATUS: read_value = {29'd0, status_enabled, !status_core_running, status_idle};
+            ADDR_STATUS: read_value = {29'd0, status_enabled, status_core_reset, status_idle};
             ADDR_ERROR: read_value = {28'd0, error_status};
             ADDR_BASE_LO: read_value = {base_low, 9'd0};
             ADDR_BASE_HI: read_value = base_high;

@@ -70,6 +70,6 @@ reason = "the core's reset state reaches the APB domain only through the sync_2f
 
 [[crossing]]
 scheme = "qualified"
-from = ["registers.base_high", "registers.base_low"]
+from = ["registers.base_committed"]
 to = ["cache.table_base_q"]
-reason = "held data: the core loads the table base only at the rising edge of the synchronized enable, and the driver writes it while the engine is disabled"
+reason = "held data: the APB side loads the committed base only at the write that raises CTRL.ENABLE, and no reset or other write changes it; the core samples it only at a rising edge of the synchronized enable, at least two clk cycles after that write"
