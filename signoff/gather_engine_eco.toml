@@ -89,6 +89,16 @@ reason = "held data: the APB side loads the committed base only at the write tha
 figure = "period_ns"
 max = 0.94
 
+# One beat a cycle at 940 ps is 512 bits every 0.94 ns, 544.68 Gb/s, and 8-byte fragments give half that.
+# The locked goals are A0's figures at 980 ps, so B0 holds its own.
+[[goal]]
+figure = "bench_gbps"
+min = 544.6
+
+[[goal]]
+figure = "bench_gbps_short"
+min = 272.0
+
 # Instances touched over all rounds, as a share of the base's. The base count is the ECO's
 # placed cells less those added plus those removed, so the goal follows the base as rebuilt.
 [[goal]]
