@@ -137,7 +137,12 @@ module gather_engine #(
     logic [511:0] refill_data;
     logic         refill_last;
     logic [4:0]   refill_slot;
+    logic         refill_drop;
     logic         refill_ready;
+    logic         refill_check_valid;
+    logic [4:0]   refill_check_slot;
+    logic         refill_check_queued;
+    logic         refill_check_fail;
     logic         entry_read_valid;
     logic [4:0]   entry_read_slot;
     logic [5:0]   entry_read_index;
@@ -165,7 +170,12 @@ module gather_engine #(
         .refill_data        (refill_data),
         .refill_last        (refill_last),
         .refill_slot        (refill_slot),
+        .refill_drop        (refill_drop),
         .refill_ready       (refill_ready),
+        .refill_check_valid (refill_check_valid),
+        .refill_check_slot  (refill_check_slot),
+        .refill_check_queued(refill_check_queued),
+        .refill_check_fail  (refill_check_fail),
         .entry_read_valid   (entry_read_valid),
         .entry_read_slot    (entry_read_slot),
         .entry_read_index   (entry_read_index),
@@ -273,27 +283,32 @@ module gather_engine #(
     logic          buffer_idle;
 
     input_buffer buffer (
-        .clk           (clk),
-        .reset_n       (core_reset_n),
-        .test_enable   (scan_en),
-        .rd_tvalid     (rd_tvalid),
-        .rd_tready     (buffer_rd_tready),
-        .rd_tdata      (rd_tdata),
-        .rd_tkeep      (rd_tkeep),
-        .rd_tlast      (rd_tlast),
-        .rd_tid        (rd_tid),
-        .refill_valid  (refill_valid),
-        .refill_ready  (refill_ready),
-        .refill_data   (refill_data),
-        .refill_last   (refill_last),
-        .refill_slot   (refill_slot),
-        .payload_done  (payload_done),
-        .tag_error     (buffer_tag_error),
-        .keep_error    (keep_error),
-        .window        (window),
-        .window_valid  (window_valid),
-        .window_advance(window_advance),
-        .idle          (buffer_idle)
+        .clk                (clk),
+        .reset_n            (core_reset_n),
+        .test_enable        (scan_en),
+        .rd_tvalid          (rd_tvalid),
+        .rd_tready          (buffer_rd_tready),
+        .rd_tdata           (rd_tdata),
+        .rd_tkeep           (rd_tkeep),
+        .rd_tlast           (rd_tlast),
+        .rd_tid             (rd_tid),
+        .refill_valid       (refill_valid),
+        .refill_ready       (refill_ready),
+        .refill_data        (refill_data),
+        .refill_last        (refill_last),
+        .refill_slot        (refill_slot),
+        .refill_drop        (refill_drop),
+        .refill_check_valid (refill_check_valid),
+        .refill_check_slot  (refill_check_slot),
+        .refill_check_queued(refill_check_queued),
+        .refill_check_fail  (refill_check_fail),
+        .payload_done       (payload_done),
+        .tag_error          (buffer_tag_error),
+        .keep_error         (keep_error),
+        .window             (window),
+        .window_valid       (window_valid),
+        .window_advance     (window_advance),
+        .idle               (buffer_idle)
     );
 
     // Crossbar

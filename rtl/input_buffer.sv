@@ -1,7 +1,9 @@
 // Read-data input of the engine. R1 takes each rd_* beat next to the pins, with a skid entry so that rd_tready
-// can be a register, checks its tag and keep, and sends refill beats to the interval cache and payload beats
-// towards the two-beat byte window. A payload beat goes straight into the window when the 64-beat buffer is
-// empty and the window has room, and otherwise through the buffer, whose read data register is its last stage.
+// can be a register, and sends refill beats to the interval cache and payload beats towards the two-beat byte
+// window. Tag and keep are checked in the cycle after each transfer, wherever the beat then waits, against a
+// response state that the checks keep themselves. A payload beat goes straight into the window when the 64-beat
+// buffer is empty and the window has room, and otherwise through the buffer, whose read data register is its
+// last stage.
 module input_buffer (
   input  logic          clk,
   input  logic          reset_n,
@@ -17,6 +19,11 @@ module input_buffer (
   output logic [511:0]  refill_data,
   output logic          refill_last,
   output logic [4:0]    refill_slot,
+  output logic          refill_drop,
+  output logic          refill_check_valid,
+  output logic [4:0]    refill_check_slot,
+  output logic          refill_check_queued,
+  input  logic          refill_check_fail,
   output logic          payload_done,
   output logic          tag_error,
   output logic          keep_error,
@@ -48,6 +55,13 @@ module input_buffer (
   logic                 input_payload;
   logic                 payload_drain;
   logic                 refill_drain;
+  logic                 check_valid;
+  logic                 check_queued;
+  logic [7:0]           check_tid;
+  logic                 check_last;
+  logic [63:0]          check_keep;
+  logic                 input_drop;
+  logic                 skid_drop;
   logic                 in_response;
   logic [6:0]           payload_count;
   logic [63:0]          keep_starts;
@@ -125,6 +139,7 @@ module input_buffer (
   assign refill_data = input_data;
   assign refill_last = input_last;
   assign refill_slot = input_tid[4:0];
+  assign refill_drop = input_drop;
   assign refill_drain = input_refill & refill_ready;
 
   // buffer
@@ -206,32 +221,67 @@ module input_buffer (
   assign window = {window_high, window_low};
   assign window_valid = {window_count == 2'd2, window_count != 2'd0};
 
+  // beat to check
+  // The beat checked is the one transferred in the previous cycle. It sits in the skid entry when skid_valid is
+  // set, since no beat transfers while the skid entry is full, and in R1 otherwise.
+  assign check_queued = skid_valid;
+  assign {check_tid, check_last, check_keep} = check_queued ? skid_beat[BEAT_BITS-1:512]
+                                                            : {input_tid, input_last, input_keep};
+
   // tag and keep checks
-  assign keep_starts = input_keep & ~{input_keep[62:0], 1'b0};
+  assign keep_starts = check_keep & ~{check_keep[62:0], 1'b0};
   assign keep_bad = (keep_starts == 64'd0)
                   | ((keep_starts & (keep_starts - 64'd1)) != 64'd0)
-                  | (in_response & ~input_keep[0])
-                  | (~input_last & ~input_keep[63])
-                  | (input_tid[7] & ~&input_keep);
-  assign tag_bad = input_tid[7] ? (input_tid[6:5] != 2'b00) : (input_tid[6:0] != payload_count);
+                  | (in_response & ~check_keep[0])
+                  | (~check_last & ~check_keep[63])
+                  | (check_tid[7] & ~&check_keep);
+  assign tag_bad = check_tid[7] ? (check_tid[6:5] != 2'b00) : (check_tid[6:0] != payload_count);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
+      check_valid <= 1'b0;
       in_response <= 1'b0;
       payload_count <= 7'd0;
       payload_done <= 1'b0;
       tag_error <= 1'b0;
       keep_error <= 1'b0;
     end else begin
-      if (input_drain) begin
-        in_response <= ~input_last;
+      check_valid <= accept;
+      if (check_valid) begin
+        in_response <= ~check_last;
       end
-      if (payload_drain & input_last) begin
+      if (check_valid & ~check_tid[7] & check_last) begin
         payload_count <= payload_count + 7'd1;
       end
       payload_done <= payload_drain & input_last;
-      tag_error <= input_drain & tag_bad;
-      keep_error <= input_drain & keep_bad;
+      tag_error <= check_valid & tag_bad;
+      keep_error <= check_valid & keep_bad;
+    end
+  end
+
+  // refill slot check
+  assign refill_check_valid = check_valid & check_tid[7];
+  assign refill_check_slot = check_tid[4:0];
+  assign refill_check_queued = check_queued;
+
+  // A refill beat that failed the cache's slot check at its transfer carries the result with it, so the cache
+  // drops exactly the beats reported. In its own check cycle a beat in R1 needs no flag, because the cache then
+  // judges it from the same state.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      input_drop <= 1'b0;
+      skid_drop <= 1'b0;
+    end else begin
+      if (check_valid & check_queued) begin
+        skid_drop <= refill_check_fail;
+      end
+      if (load_input & skid_valid) begin
+        input_drop <= check_valid ? refill_check_fail : skid_drop;
+      end else if (load_input) begin
+        input_drop <= 1'b0;
+      end else if (check_valid & ~check_queued) begin
+        input_drop <= refill_check_fail;
+      end
     end
   end
 

@@ -25,7 +25,13 @@ module interval_cache (
     input  logic [511:0] refill_data,
     input  logic         refill_last,
     input  logic [4:0]   refill_slot,
+    input  logic         refill_drop,
     output logic         refill_ready,
+
+    input  logic         refill_check_valid,
+    input  logic [4:0]   refill_check_slot,
+    input  logic         refill_check_queued,
+    output logic         refill_check_fail,
 
     input  logic         entry_read_valid,
     input  logic [4:0]   entry_read_slot,
@@ -292,15 +298,28 @@ module interval_cache (
     assign refill_ready = !hold_valid;
     assign beat_accept = refill_valid && !hold_valid;
     assign beat_count = beats[refill_slot];
-    assign beat_good = filling[refill_slot] && !beat_count[3];
+    assign beat_good = filling[refill_slot] && !beat_count[3] && !refill_drop;
     assign beat_write = beat_accept && beat_good;
     assign beat_word = {refill_slot, beat_count[2:0]};
+
+    // Slot check of a refill beat in the cycle after its transfer
+    // A beat in the skid entry also counts the good beat ahead of it in R1, which the tag store has not taken
+    // yet. A beat that fails carries the result to the tag store (refill_drop), because its slot may be
+    // allocated before the beat is taken.
+    logic [3:0] check_count;
+    logic       check_ahead;
+
+    assign check_count = beats[refill_check_slot];
+    assign check_ahead = refill_check_queued && refill_valid && beat_good && (refill_slot == refill_check_slot);
+    assign refill_check_fail = refill_check_valid
+                            && (!filling[refill_check_slot] || check_count[3]
+                                || (check_ahead && (refill_last || check_count == 4'd7)));
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             tag_error <= 1'b0;
         end else begin
-            tag_error <= beat_accept && !beat_good;
+            tag_error <= refill_check_fail;
         end
     end
 
