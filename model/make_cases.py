@@ -127,6 +127,15 @@ def short():
     case.parameters[0] = len(case.requests)
     for index, handle in enumerate([6, 4, 5, 4, 5, 4, 5, 4, 6, 5]):
         case.request(payload(5 + index), handle)
+
+    # Lists of 48 entries of exactly one beat each, in both forms. For each list one work request warms the
+    # cache and three more follow back to back.
+    case.set_list(7, [Entry(256 * index, 16, 4, 16, False) for index in range(48)])
+    case.set_list(8, [Entry(256 * index, 64, 1, 64, False) for index in range(48)])
+    case.parameters[1] = len(case.requests)
+    for form, handle in enumerate([7, 8]):
+        for index in range(4):
+            case.request(payload(15 + 4 * form + index), handle)
     return case
 
 
@@ -265,11 +274,25 @@ def errors():
     case.parameters[1] = case.request(payload(4), 83)
     case.request(payload(5), 82)
     case.request(payload(6), 80)
+
+    # Errors on beats held at the input with tx_tready low. A chained 12 KiB entry gives three 64-beat
+    # responses for the TAG and KEEP passes, and a list of one-beat responses leaves room for an unasked
+    # refill beat. Each list is read once to warm the cache and once to count the beats taken before
+    # rd_tready stays low.
+    case.set_list(84, [Entry(0, 2048, 6, 2048, False)])
+    case.set_list(85, [Entry(0, 64, 96, 128, False)])
+    case.parameters[2] = len(case.requests)
+    for index in range(6):
+        case.request(payload(8 + index), 84)
+    case.parameters[3] = len(case.requests)
+    for index in range(4):
+        case.request(payload(14 + index), 85)
     return case
 
 
-def reset_case(name, long_list, traffic):
+def reset_case(name, long_list, traffic, table_requests):
     case = Case(name)
+    case.set_list(7, [Entry(0, 64, 2, 64, False)])
     case.set_list(90, [Entry(0, 40, 3, 64, False)])
     case.set_list(91, long_list)
     case.set_list(92, [Entry(100, 16, 30, 48, False), Entry(3000, 200, 2, 200, False)])
@@ -282,6 +305,11 @@ def reset_case(name, long_list, traffic):
     case.request(payload(30), 91)
     case.request(payload(31), 92)
     case.request(payload(32), 90)
+
+    # work requests on handle 7 for the table base cases, whose table is mirrored at other bases
+    case.parameters[2] = len(case.requests)
+    for index in range(table_requests):
+        case.request(payload(40 + index), 7)
     return case
 
 
@@ -332,8 +360,8 @@ def next_cycle():
 
 def main():
     cases = [workload(), short(), latency(), random_case(1), random_case(2), directed(), cache(), errors(),
-             reset_case("core_reset", [Entry(0, 2048, 4, 2048, False)], 3),
-             reset_case("apb_reset", [Entry(0, 64, 32, 64, False)], 8),
+             reset_case("core_reset", [Entry(0, 2048, 4, 2048, False)], 3, 4),
+             reset_case("apb_reset", [Entry(0, 64, 32, 64, False)], 8, 4),
              control(), pages(), next_cycle()]
     for case in cases:
         case.write()

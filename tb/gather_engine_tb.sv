@@ -116,6 +116,7 @@ module gather_engine_tb;
   int parameter_0;
   int parameter_1;
   int parameter_2;
+  int parameter_3;
 
   function automatic logic [127:0] request_word(input int index);
     return case_words[request_at + index];
@@ -159,6 +160,7 @@ module gather_engine_tb;
     parameter_0 = int'(case_words[12]);
     parameter_1 = int'(case_words[13]);
     parameter_2 = int'(case_words[14]);
+    parameter_3 = int'(case_words[15]);
     if (request_count == 0 || span_count == 0) fail({"empty or missing case file ", file_name});
   endtask
 
@@ -182,6 +184,10 @@ module gather_engine_tb;
   int tag_error_read = -1;
   int keep_error_read = -1;
   logic [63:0] table_base;
+
+  // The case's table is at table_base_a. With a nonzero shift the host also answers a refill at address a from
+  // address a - table_shift, so that a test can use table bases far from the case's table.
+  logic [63:0] table_shift = '0;
 
   // work request driver
   int feed_next = 0;
@@ -245,6 +251,7 @@ module gather_engine_tb;
     int handle;
     int open_from;
     longint unsigned accepted;
+    logic [63:0] base;
   } lookup_t;
 
   lookup_t lookups[$];
@@ -272,6 +279,7 @@ module gather_engine_tb;
     lookup.handle = int'(request_word(request)[79:64]);
     lookup.open_from = packets_done;
     lookup.accepted = cycle;
+    lookup.base = table_base;
     lookups.push_back(lookup);
     settle_lookups();
   endtask
@@ -416,19 +424,35 @@ module gather_engine_tb;
 
   task automatic check_refill_read(input logic [95:0] request);
     host_read_t read;
+    logic [63:0] base;
+    logic [63:0] expected;
     logic [63:0] offset;
     int handle;
     read.address = request[63:0];
     read.length = int'(request[75:64]) + 1;
     read.tag = request[95:88];
-    offset = read.address - table_base;
+
+    // A list is read at the base that the core held when its work request was taken. A refill elsewhere is
+    // answered from the right list, so that the checks after it still judge the rest of the run.
+    settle_lookups();
+    base = lookups.size() > 0 ? lookups[0].base : table_base;
+    if (lookups.size() > 0) begin
+      expected = base + 64'(512 * lookups[0].handle);
+      if (read.address != expected) begin
+        fail($sformatf("refill of work request %0d (handle %0d) at %016x, expected %016x: table base %016x + 512 x %0d",
+                       lookups[0].request, lookups[0].handle, read.address, expected, base, lookups[0].handle));
+        read.address = expected;
+      end
+    end
+    offset = read.address - base;
     handle = int'(offset[63:9]);
 
     if (read.tag[6:5] != 2'b00) fail($sformatf("refill tag %02x", read.tag));
     if (read.length != 512) fail($sformatf("refill length %0d", read.length));
     if (offset[8:0] != 0 || offset >= 64'h10000 || !live_handle(handle))
       fail($sformatf("refill at %016x is no list of a held work request", read.address));
-    if (read.address < table_region || read.address + 512 > table_region + 64'(8 * table_words))
+    if (read.address - table_shift < table_region ||
+        read.address - table_shift + 512 > table_region + 64'(8 * table_words))
       fail($sformatf("refill at %016x is outside the list tables", read.address));
     if (slot_filling(read.tag[4:0])) fail($sformatf("refill to slot %0d while it is filling", read.tag[4:0]));
     check_refill_slot(handle, int'(read.tag[4:0]));
@@ -482,6 +506,27 @@ module gather_engine_tb;
   bit junk_offer = 1'b1;
   longint unsigned arrival[longint];
 
+  // One beat of the read-data stream, counted from 0 at stream_beats = 0, can carry a fault: a wrong tag or a
+  // keep with a hole on a payload beat, or an unasked refill beat offered between two responses.
+  typedef enum {MARK_NONE, MARK_TAG, MARK_KEEP, MARK_REFILL_SLOT, MARK_REFILL_FORMAT} mark_t;
+
+  function automatic string mark_text(input mark_t kind);
+    case (kind)
+      MARK_TAG: return "payload beat with a wrong rd_tid";
+      MARK_KEEP: return "payload beat with a hole in rd_tkeep";
+      MARK_REFILL_SLOT: return "refill beat for a slot that is not filling";
+      MARK_REFILL_FORMAT: return "refill beat with rd_tid[6:5] nonzero and half its keep";
+      default: return "no fault";
+    endcase
+  endfunction
+
+  int stream_beats = 0;
+  longint unsigned stream_cycle = 0;
+  int marked_beat = -1;
+  mark_t marked_kind = MARK_NONE;
+  longint unsigned marked_cycle = 0;
+  bit stray_offered = 1'b0;
+
   function automatic int beats_of(input host_read_t read);
     return (int'(read.address[5:0]) + read.length + 63) / 64;
   endfunction
@@ -497,7 +542,7 @@ module gather_engine_tb;
 
     if (responding_refill) begin
       for (int lane = 0; lane < 8; lane++) begin
-        word = table_at + int'((beat_address - table_region) >> 3) + lane;
+        word = table_at + int'((beat_address - table_shift - table_region) >> 3) + lane;
         rd_tdata[64 * lane +: 64] <= case_words[word][63:0];
       end
       rd_tkeep <= '1;
@@ -516,9 +561,27 @@ module gather_engine_tb;
       // injected faults
       if (response.read_index == tag_error_read) rd_tid <= response.tag ^ 8'h05;
       if (response.read_index == keep_error_read && response_beat == 0) rd_tkeep[0] <= 1'b1;
+      if (stream_beats == marked_beat && marked_kind == MARK_TAG) rd_tid <= response.tag ^ 8'h05;
+      if (stream_beats == marked_beat && marked_kind == MARK_KEEP) rd_tkeep[20] <= 1'b0;
     end
 
     rd_tvalid <= 1'b1;
+  endtask
+
+  // Slot 31 is not filling, so the beat is dropped. The format fault adds a nonzero rd_tid[6:5] and a keep
+  // that is not all ones.
+  task automatic drive_stray_refill();
+    rd_tdata <= '0;
+    rd_tlast <= 1'b1;
+    if (marked_kind == MARK_REFILL_FORMAT) begin
+      rd_tid <= 8'hBF;
+      rd_tkeep <= {32'd0, {32{1'b1}}};
+    end else begin
+      rd_tid <= 8'h9F;
+      rd_tkeep <= '1;
+    end
+    rd_tvalid <= 1'b1;
+    stray_offered = 1'b1;
   endtask
 
   task automatic drive_read_data();
@@ -529,6 +592,7 @@ module gather_engine_tb;
       payload_outstanding = 0;
       payload_gate = 1'b0;
       refill_paused = 1'b0;
+      stray_offered = 1'b0;
 
       // junk is offered during reset, so a taken beat shows, and withdrawn before the release
       rd_tvalid <= junk_offer;
@@ -537,6 +601,17 @@ module gather_engine_tb;
       rd_tlast <= 1'b1;
       rd_tid <= 8'($urandom);
     end else begin
+      if (rd_tvalid && rd_tready) begin
+        if (stream_beats == marked_beat) marked_cycle = cycle;
+        stream_beats++;
+        stream_cycle = cycle;
+      end
+
+      if (rd_tvalid && rd_tready && stray_offered) begin
+        last_activity = cycle;
+        stray_offered = 1'b0;
+      end
+
       if (rd_tvalid && rd_tready && responding) begin
         last_activity = cycle;
         if (response_beat == 0 && cycle == response.taken_cycle + 1) next_cycle_answers++;
@@ -559,13 +634,15 @@ module gather_engine_tb;
       if (payload_gate && (payload_outstanding >= 128 || cycle >= gate_opened)) payload_gate = 1'b0;
       if (refill_paused && cycle >= refill_resume) refill_paused = 1'b0;
 
-      if (rd_tvalid && !rd_tready && responding) begin
+      if (rd_tvalid && !rd_tready && (responding || stray_offered)) begin
         // offered beat stays until taken
       end else if (stall_left > 0) begin
         stall_left--;
         rd_tvalid <= 1'b0;
       end else if (responding) begin
         drive_beat();
+      end else if (stream_beats == marked_beat && marked_kind inside {MARK_REFILL_SLOT, MARK_REFILL_FORMAT}) begin
+        drive_stray_refill();
       end else begin
         bit payload_ready;
         bit refill_ready;
@@ -897,7 +974,7 @@ module gather_engine_tb;
     phase_first_read = first_read_of(resume_request);
     payload_tag_count = 0;
     reset_cache_model();
-    feed(request_count);
+    feed(parameter_2);
     junk_offer = 1'b1;
     core_cycles(20);
     junk_offer = 1'b0;
@@ -929,6 +1006,48 @@ module gather_engine_tb;
     @(posedge pclk);
   endtask
 
+  // APB reset alone for about the given number of pclk cycles, with no access open
+  task automatic apb_reset_alone(input int low_cycles);
+    @(negedge pclk);
+    #2.0;
+    presetn = 1'b0;
+    repeat (low_cycles) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    ctrl_written = 2'b00;
+    @(posedge pclk);
+  endtask
+
+  // core reset alone while the engine is idle, so nothing is dropped
+  task automatic core_reset_alone(input int low_cycles);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    junk_offer = 1'b1;
+    reset_cache_model();
+    phase_first_read = first_read_of(feed_next);
+    payload_tag_count = 0;
+    core_cycles(low_cycles - 3);
+    junk_offer = 1'b0;
+    core_cycles(2);
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  // clear ENABLE and wait until the core has seen it and is idle
+  task automatic disable_engine();
+    apb_write(CTRL, 32'h0);
+    core_cycles(20);
+    apb_expect(STATUS, 32'h7, 32'h1);
+  endtask
+
+  // enable at a base where the host mirrors the case's table
+  task automatic enable_engine_mirrored(input logic [63:0] base);
+    table_shift = base - table_base_a;
+    enable_engine(base);
+  endtask
+
   task automatic print_gbps(input string name);
     real gbps;
     if (window_open || window_beats == 0) begin
@@ -938,6 +1057,52 @@ module gather_engine_tb;
     gbps = real'(window_beats) * 512.0 / (real'(window_cycle - window_start) * period_ns);
     $display("window of %0d beats in %0d cycles", window_beats, window_cycle - window_start);
     $display("FIGURE %s %0.1f", name, gbps);
+  endtask
+
+  // Count the read-data beats that one work request's stream has taken when rd_tready stays low with
+  // tx_tready low, then let it finish.
+  task automatic count_held_beats(input int request, output int count);
+    tx_ready_percent = 0;
+    core_cycles(2);
+    stream_beats = 0;
+    feed(request + 1);
+    while (stream_beats == 0 || cycle < stream_cycle + 200) @(posedge clk);
+    count = stream_beats;
+    $display("%0d read-data beats taken before rd_tready stays low", count);
+    tx_ready_percent = 100;
+    wait_packets(request + 1);
+    expect_error(4'h0);
+  endtask
+
+  // The marked beat is among the last taken before rd_tready stays low, so it stays at the input while
+  // tx_tready is low. Its error must show in ERROR all the same.
+  task automatic held_beat_error(input int request, input int beat, input mark_t kind, input logic [3:0] bits);
+    logic [31:0] data;
+    tx_ready_percent = 0;
+    core_cycles(2);
+    stream_beats = 0;
+    marked_beat = beat;
+    marked_kind = kind;
+    marked_cycle = 0;
+    feed(request + 1);
+    while (marked_cycle == 0 && (stream_beats == 0 || cycle < stream_cycle + 200)) @(posedge clk);
+
+    if (marked_cycle == 0) begin
+      fail($sformatf("read-data beat %0d (%s) was not taken with tx_tready low", beat + 1, mark_text(kind)));
+    end else begin
+      // the read's setup phase ends at the ninth pclk edge after the transfer
+      repeat (7) @(posedge pclk);
+      apb_read(ERROR, data);
+      if ((data[3:0] & bits) != bits)
+        fail($sformatf("ERROR reads %04b 9 pclk edges after taking read-data beat %0d, expected %04b: %s held at the input",
+                       data[3:0], beat + 1, bits, mark_text(kind)));
+    end
+
+    tx_ready_percent = 100;
+    wait_packets(request + 1);
+    marked_beat = -1;
+    marked_kind = MARK_NONE;
+    expect_error(bits);
   endtask
 
   // runs
@@ -967,18 +1132,40 @@ module gather_engine_tb;
     window_first_beat = 0;
     window_last_packet = parameter_0 - 1;
     enable_engine(table_base_a);
-    feed(request_count);
+    feed(parameter_1);
     wait_packets(parameter_0);
     print_gbps("gbps_short");
 
     // sparse 64-byte fragments keep one beat a cycle across entries and packets
     window_first_packet = parameter_0 + 1;
     window_first_beat = 0;
-    window_last_packet = request_count - 1;
+    window_last_packet = parameter_1 - 1;
     window_every_cycle = 1'b1;
-    wait_packets(request_count);
+    wait_packets(parameter_1);
     if (window_open || window_beats == 0) fail("sparse window did not close");
     $display("sparse 64-byte fragments: %0d beats in %0d cycles", window_beats, window_cycle - window_start);
+
+    // Three lists of 48 one-beat entries back to back from a warm cache, with the host answering 20 cycles
+    // after each read, must leave 144 beats in 144 cycles. The walk then moves from list to list without a gap.
+    window_every_cycle = 1'b0;
+    latency_min = 20;
+    latency_max = 20;
+    for (int form = 0; form < 2; form++) begin
+      int first;
+      first = parameter_1 + 4 * form;
+      run_requests(first, first + 1);
+      core_cycles(40);
+      window_first_packet = first + 1;
+      window_first_beat = 0;
+      window_last_packet = first + 3;
+      feed(first + 4);
+      wait_packets(first + 4);
+      $display("one-beat entries, list %0d: %0d beats in %0d cycles", form, window_beats + 1,
+               window_cycle - window_start + 1);
+      if (window_open || window_beats != 143 || window_cycle - window_start != 143)
+        fail($sformatf("one-beat entries of handle %0d: %0d beats in %0d cycles, first to last, expected 144 in 144",
+                       int'(request_word(first)[79:64]), window_beats + 1, window_cycle - window_start + 1));
+    end
   endtask
 
   task automatic run_cache();
@@ -1015,16 +1202,35 @@ module gather_engine_tb;
 
   task automatic run_errors();
     logic [3:0] expected;
+    int held;
     tag_error_read = first_read_of(parameter_0);
     keep_error_read = first_read_of(parameter_1);
     enable_engine(table_base_a);
-    for (int index = 0; index < request_count; index++) begin
+    for (int index = 0; index < parameter_2; index++) begin
       run_requests(index, index + 1);
       expected = errors_of(index);
       if (index == parameter_0) expected |= ERROR_TAG;
       if (index == parameter_1) expected |= ERROR_KEEP;
       expect_error(expected);
     end
+
+    // errors on the last two beats taken before rd_tready stays low, with a steady host
+    latency_min = 13;
+    latency_max = 13;
+    beat_stall_percent = 0;
+    tx_ready_percent = 100;
+    run_requests(parameter_2, parameter_2 + 1);
+    count_held_beats(parameter_2 + 1, held);
+    held_beat_error(parameter_2 + 2, held - 2, MARK_TAG, ERROR_TAG);
+    held_beat_error(parameter_2 + 3, held - 1, MARK_TAG, ERROR_TAG);
+    held_beat_error(parameter_2 + 4, held - 2, MARK_KEEP, ERROR_KEEP);
+    held_beat_error(parameter_2 + 5, held - 1, MARK_KEEP, ERROR_KEEP);
+
+    // an unasked refill beat taken last, behind a payload beat that cannot leave
+    run_requests(parameter_3, parameter_3 + 1);
+    count_held_beats(parameter_3 + 1, held);
+    held_beat_error(parameter_3 + 2, held - 1, MARK_REFILL_SLOT, ERROR_TAG);
+    held_beat_error(parameter_3 + 3, held - 1, MARK_REFILL_FORMAT, ERROR_TAG | ERROR_KEEP);
   endtask
 
   task automatic run_core_reset();
@@ -1037,11 +1243,27 @@ module gather_engine_tb;
     core_reset_pulse(parameter_1);
 
     // the held work request is offered from the first cycle after reset
-    feed(request_count);
-    wait_packets(request_count);
-    all_reads_issued(parameter_1, request_count);
+    feed(parameter_2);
+    wait_packets(parameter_2);
+    all_reads_issued(parameter_1, parameter_2);
     apb_expect(STATUS, 32'h6, 32'h4);
     apb_expect(ERROR, 32'hF, 32'h0);
+
+    // A core reset alone between the two halves of a base written while enabled. The core must keep the base
+    // committed by the write that raised ENABLE, not a mix of the old high half and the new low half.
+    for (int step = 0; step < 2; step++) begin
+      int first;
+      first = parameter_2 + 2 * step;
+      disable_engine();
+      enable_engine_mirrored(64'h0000_00AA_1111_1000);
+      run_requests(first, first + 1);
+      apb_write(TABLE_BASE_LO, 32'h2222_2000);
+      core_cycles(step == 0 ? 4 : 40);
+      core_reset_alone(step == 0 ? 21 : 30);
+      core_cycles(step == 0 ? 10 : 60);
+      apb_write(TABLE_BASE_HI, 32'h0000_00BB);
+      run_requests(first + 1, first + 2);
+    end
   endtask
 
   task automatic run_apb_reset();
@@ -1049,7 +1271,7 @@ module gather_engine_tb;
     enable_engine(table_base_a);
     request_errors(parameter_0);
 
-    feed(request_count);
+    feed(parameter_2);
     wait_packets(parameter_0 + 2);
     apb_reset_pulse();
 
@@ -1066,9 +1288,58 @@ module gather_engine_tb;
     apb_expect(STATUS, 32'h7, 32'h1);
 
     enable_engine(table_base_a);
-    wait_packets(request_count);
-    all_reads_issued(0, request_count);
+    wait_packets(parameter_2);
+    all_reads_issued(0, parameter_2);
     apb_expect(ERROR, 32'hF, 32'h0);
+
+    // STATUS.CORE_RESET stays 0 after an APB reset alone, from the first access after it
+    core_cycles(2000);
+    for (int low_cycles = 1; low_cycles <= 3; low_cycles++) begin
+      apb_reset_alone(low_cycles);
+      for (int read = 1; read <= 4; read++) begin
+        logic [31:0] data;
+        apb_read(STATUS, data);
+        if (data[1])
+          fail($sformatf("STATUS read %0d after an APB reset alone of %0d pclk cycles is %08x, expected CORE_RESET 0",
+                         read, low_cycles, data));
+      end
+    end
+
+    // An APB reset alone just as the core leaves a core reset, with a work request held on wr_*. A request
+    // taken then must read its list at the base that the driver wrote, and so must one taken after ENABLE.
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int request;
+      real lead;
+      request = parameter_2 + attempt;
+      lead = 2.0 + 0.5 * real'(attempt);
+      disable_engine();
+      enable_engine_mirrored(64'h0000_0066_5555_4000);
+      core_cycles(20);
+
+      // rst_n is low for 25 cycles and rises 2.0 to 3.5 ns before a pclk edge, and presetn falls just before it
+      @(posedge pclk);
+      #(30.0 - lead - 25.0 * period_ns);
+      rst_n = 1'b0;
+      reset_cache_model();
+      phase_first_read = first_read_of(feed_next);
+      payload_tag_count = 0;
+      feed(request + 1);
+      #(25.0 * period_ns);
+      rst_n = 1'b1;
+      #(lead - 0.2);
+      presetn = 1'b0;
+      repeat (2) @(posedge pclk);
+      @(negedge pclk);
+      presetn = 1'b1;
+      ctrl_written = 2'b00;
+      repeat (2) @(posedge pclk);
+      core_cycles(100);
+      if (feed_next > request) $display("table base case %0d: work request taken as the core left its reset", attempt);
+      else $display("table base case %0d: work request waits for ENABLE", attempt);
+
+      enable_engine_mirrored(64'h0000_0066_5555_4000);
+      wait_packets(request + 1);
+    end
   endtask
 
   task automatic run_control();
@@ -1186,6 +1457,13 @@ module gather_engine_tb;
     gate_at_read = -1;
     tag_error_read = -1;
     keep_error_read = -1;
+    table_shift = '0;
+    stream_beats = 0;
+    stream_cycle = 0;
+    marked_beat = -1;
+    marked_kind = MARK_NONE;
+    marked_cycle = 0;
+    stray_offered = 1'b0;
 
     feed_next = 0;
     feed_end = 0;
