@@ -197,6 +197,15 @@ The B0 rounds hold every clock net and clock cell, so B0 keeps this tree: in run
 found none of the 2,452 clock nets redrawn and none of the 2,937 clock cells or 11,784 clock sinks changed.
 The insertion delays above therefore hold for B0 too; its registers and macros see the same clock wires and cells, and only the loads of the 115 swapped cells' pins differ, none of them a clock pin. Clock-pin slew inside the block was 53.7 ps at TT in run 11.
 
+Latency
+=======
+
+The transmit scheduler's cut-through timer counts on an output beat leaving within 10 ``clk`` cycles of the
+read-data beat that completes it. The engine meets that bound for most lists, but not for chained fragments of
+a few bytes, which spread one read-data beat over many operation groups (contiguous 1-byte fragments take 20
+cycles). The timer may be used only for the entries for which *Gather datatype engine interface*, section
+Performance, gives the bound.
+
 Supply and power
 ================
 
@@ -308,8 +317,12 @@ Resets and modes
 Each clock domain has its own reset, and either can be asserted alone. Both assert asynchronously at the pin
 and release inside the block on the second rising edge of their own clock after the pin rises, so the chip
 may release them without synchronizing. The control state then resets synchronously, which means that the
-clock of each domain must run while its reset is held. The testbench holds ``rst_n`` for more than 20 ``clk``
-cycles and ``presetn`` for three ``pclk`` edges. Shorter pulses were not simulated.
+clock of each domain must run while its reset is held and until the reset ends. A low pulse of one cycle of the
+domain's own clock is enough for either reset, because the pin asserts the synchronizer and forces the
+handshake outputs low at once, and the internal reset lasts until the second edge after the pin rises. The
+testbench holds ``rst_n`` for more than 20 ``clk`` cycles and ``presetn`` for three ``pclk`` edges. An APB
+master released by the same ``presetn`` must wait two ``pclk`` cycles before its first access, because an
+access that starts before the reset ends is never completed.
 
 .. list-table:: What a reset of one domain shows at the ports
    :header-rows: 1
@@ -323,12 +336,13 @@ cycles and ``presetn`` for three ``pclk`` edges. Shorter pulses were not simulat
      - ``apb_pready`` falls, and no APB transfer completes
    * - traffic
      - held work requests and the open packet are dropped, and outstanding reads are forgotten
-     - held work requests finish, and no new one is taken until ENABLE is written again
+     - held work requests finish. New ones are taken until the core sees ENABLE fall, a few cycles after the
+       assertion, and none after that until ENABLE is written again.
    * - registers
      - APB registers keep their values, and STATUS.CORE_RESET reads 1
      - every register returns to its reset value, so ENABLE falls
    * - after the reset
-     - with ENABLE still high, ``wr_ready`` rises a few cycles after the reset ends
+     - with ENABLE still high, ``wr_ready`` rises three ``clk`` cycles after the reset ends
      - an access in the first ``pclk`` cycle after the reset ends completes
 
 The block relies on the chip for one connection. ``rst_n`` must also reset the host interface's read tracking

@@ -217,8 +217,10 @@ Work requests
      - reserved, must be zero
 
 A work request with a nonzero reserved field sets ERROR.REQUEST and is otherwise processed as usual. The
-engine holds at most four work requests, counting the one being expanded. ``wr_ready`` is low while the core
-is in reset, while the engine does not see ENABLE, and when the engine could not take a fifth request.
+engine holds at most four work requests. A request is held from its acceptance until the expander has written
+its last group. Its reads and its packet may still be under way after that, so more than four requests can be
+accepted and not yet sent. ``wr_ready`` is low while the core is in reset, while the engine does not see
+ENABLE, and when the engine could not take a fifth request.
 
 Interval lists
 ==============
@@ -287,8 +289,8 @@ Refill reads
 Each work request is looked up in the interval cache when it is accepted. A hit issues no read. A miss issues
 one refill read of the whole list, at address table base + 512 × h, length 512, which returns as eight full
 beats. A work request hits when its handle was written into a tag since the last tag clear and the slot has not
-been given to another handle since. Tags are cleared at a core reset, at a flush and when the core samples a
-new table base.
+been given to another handle since. Tags are cleared at a core reset, at a flush and whenever the core samples
+the table base.
 
 The slot is the least recently looked-up slot that no held work request uses and that is not filling. Every
 lookup makes its slot the most recent. After a core reset the ranks are in slot order, slot 0 the least
@@ -340,8 +342,9 @@ The host interface returns each read as one response on ``rd_*`` with the read's
 Refill beat j carries entries 8j to 8j + 7, with entry 8j + i in lanes 8i to 8i + 7, little-endian.
 
 The engine takes the class of a beat from ``rd_tid[7]``, and the slot of a refill beat from ``rd_tid[4:0]``.
-It checks every beat, and a beat that fails a check sets the error bit and is used as it is. The number of
-beats in a response is not checked, and a response of the wrong length is outside this specification.
+It checks every beat at its transfer on ``rd_*``, and a beat that fails a check sets the error bit and is used
+as it is. The number of beats in a response is not checked, and a response of the wrong length is outside this
+specification.
 
 .. list-table:: Checks on read data
    :header-rows: 1
@@ -393,16 +396,62 @@ Performance
      - 10 cycles
      - 10 cycles
 
-Throughput is measured on the east port with ``tx_tready`` high, the west stream delivering one payload beat a
-cycle and 64-byte aligned sources, over a window that leaves out the start and end of the run. It is printed as
-``FIGURE gbps`` (16-byte fragments) and ``FIGURE gbps_short`` (8-byte fragments). For other lengths the engine
-keeps pace with the west stream whenever the fragments are 16 bytes or more.
+Throughput is measured on the east port with ``tx_tready`` high and 64-byte aligned sources, while the host
+answers each read a fixed number of cycles after its transfer, one beat a cycle. The figures therefore include
+the engine's own issue of reads. They are taken over a window that leaves out the start and end of the run and
+printed as ``FIGURE gbps`` (16-byte fragments) and ``FIGURE gbps_short`` (8-byte fragments). For other lengths
+the engine keeps pace with the west stream whenever the fragments are 16 bytes or more.
 
 Latency counts rising edges of ``clk`` from the edge that transfers the read-data beat completing an output
 beat (or ending its packet) to the edge that transfers that output beat, with the input buffer empty and
-``tx_tready`` high. It is 5 cycles, and 7 when the beat passes through the input buffer. It is printed as
-``FIGURE latency_cycles``. An output beat never waits for a later read-data beat than the one that completes
-it, also when the host stalls inside a response.
+``tx_tready`` high. The crossbar issues one group of operations a cycle. An output beat therefore leaves 4
+cycles after its completing read-data beat, plus one cycle for each group that takes bytes from that read-data
+beat, up to the group that completes the output beat. When one group finishes the beat the latency is 5 cycles.
+The latency run measures this on contiguous 16-byte fragments and prints it as ``FIGURE latency_cycles``.
+Shorter fragments spread a beat over more groups. The table gives the latency for a list of one entry of
+contiguous fragments from a 64-byte aligned source.
+
+.. list-table:: Latency of contiguous fragments (cycles)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - fragment length
+     - NFRAG = 4
+     - NFRAG = 3
+   * - 1 byte
+     - 20
+     - 26
+   * - 2 bytes
+     - 12
+     - 16
+   * - 3 bytes
+     - 10
+     - 12
+   * - 4 bytes
+     - 8
+     - 10
+   * - 8 bytes
+     - 6
+     - 8
+   * - 12 bytes
+     - 6
+     - 7
+   * - 16 bytes
+     - 5
+     - 6
+   * - longer
+     - 5 or 6
+     - 5 to 7
+
+A fragment that is split at the end of a beat also spreads that beat over two groups, so a 100-byte fragment
+at lane 57 takes 6 cycles.
+
+At NFRAG = 4 the bound of 10 cycles holds for every entry that is not chained and for every chained entry whose
+stride is 4 bytes or more (5 bytes or more at NFRAG = 3). Contiguous 3-byte fragments take 10 cycles in the
+table's case, but up to 11 where an earlier entry of the packet or a 4 KiB boundary shifts their groups against
+the output beats. The transmit scheduler's cut-through timer may count on the bound only for the entries for
+which it holds. An output beat never waits for a later read-data beat than the one that completes it, also
+when the host stalls inside a response.
 
 APB registers
 =============
@@ -465,7 +514,7 @@ ignored without an error. Unlisted bits read as zero and ignore writes.
    * - STATUS
      - 1
      - CORE_RESET
-     - the core domain is in reset
+     - the core domain is in reset. IDLE and ENABLED then read 0.
    * - STATUS
      - 2
      - ENABLED
@@ -496,19 +545,28 @@ ignored without an error. Unlisted bits read as zero and ignore writes.
      - table base bits 63:32
 
 STATUS shows core state through two-flop synchronizers, so it lags the core by up to three ``pclk`` cycles.
+STATUS reads 0 for up to two ``pclk`` cycles after an APB reset ends, until its synchronizers show the core's
+state.
 
 Enable, flush and table base
 ----------------------------
 
-The driver writes TABLE_BASE_LO and TABLE_BASE_HI while ENABLE is low and then sets ENABLE. The core samples the
-whole table base at the rising edge of the enable that it sees and clears all tags before it looks up any work
-request. ``wr_ready`` rises no earlier than the cycle after the sample. A table base written while ENABLE is high reaches the core only at the next rising edge of ENABLE,
-and requests keep using the base the core sampled. The register reads back what was written, not the core's
-copy.
+The driver writes TABLE_BASE_LO and TABLE_BASE_HI and then sets ENABLE. Both registers read back what was
+written. The CTRL write that raises ENABLE from 0 to 1 also loads a committed copy of the whole base on the APB
+side. No other write changes that copy, and neither reset does. The core samples the committed copy at each
+rising edge of the enable that it sees, which comes at least two ``clk`` cycles after the copy was loaded, so
+the core only ever uses a base that was written as a whole. A base written while ENABLE is high reaches the
+core only at the next rising edge of ENABLE.
+
+At the sample the core clears all tags before it looks up any work request. ``wr_ready`` rises in the cycle
+after the sample when fewer than four requests are held.
 
 When ENABLE falls the core stops taking work requests and finishes those that it holds. STATUS.ENABLED reads 0
 once the core has seen the fall, and no work request is accepted after that. A request transferred while
 ``wr_ready`` was high is always processed.
+
+To change tables, the driver clears ENABLE, waits until STATUS reads ENABLED 0 and then, in a later read,
+IDLE 1, and only then writes the new base and sets ENABLE.
 
 Errors
 ======
@@ -533,9 +591,10 @@ Errors
      - ``wr_data[127:80]`` nonzero
      - the request is processed as usual
 
-Each event sets its ERROR bit a few ``pclk`` cycles later. Events of one class that come while the previous one
-is still crossing are merged, so ERROR records that at least one event occurred. A write of 1 clears a bit, and
-a write of 0 leaves it.
+Each event sets its ERROR bit within five ``pclk`` cycles, counted for a read-data error from the beat's
+transfer on ``rd_*``. Events of one class that come while the previous one is still crossing are merged into
+one further crossing, which sets the bit within thirteen ``pclk`` cycles of the event. ERROR therefore records
+that at least one event occurred. A write of 1 clears a bit, and a write of 0 leaves it.
 
 Resets
 ======
@@ -555,7 +614,9 @@ Each domain can be reset alone. No port accepts a transfer while the logic behin
      - ``apb_pready`` falls at the assertion, and no APB transfer completes
    * - work requests held
      - dropped
-     - finished, and no new one is taken until ENABLE is written again
+     - finished. The core still takes work requests, and processes them as usual, until it sees ENABLE fall,
+       up to about one ``pclk`` cycle and three ``clk`` cycles after ``presetn`` falls. It takes no new one
+       after that until ENABLE is written again.
    * - open packet
      - dropped. The packet builder's input is reset by ``rst_n`` too.
      - finished normally
@@ -567,18 +628,25 @@ Each domain can be reset alone. No port accepts a transfer while the logic behin
      - cleared, ranks in slot order, count 0
      - kept
    * - table base used by the core
-     - sampled again at the next rising edge of the enable that the core sees
-     - kept until ENABLE rises again
+     - sampled again from the committed copy when the core leaves reset with ENABLE high. That is the base
+       committed by the last write that raised ENABLE, and a base written since then is not used until ENABLE
+       rises again.
+     - kept until ENABLE rises again. The committed copy is kept too, so a request taken while the cleared
+       ENABLE is still crossing uses the base that the driver wrote.
    * - APB registers
-     - kept. STATUS.CORE_RESET reads 1.
-     - return to their reset values, so ENABLE and FLUSH fall and ERROR clears
+     - kept, and STATUS shows the core in reset
+     - return to their reset values, so ENABLE and FLUSH fall, ERROR clears and TABLE_BASE_LO and
+       TABLE_BASE_HI read 0. The driver writes the base again before it sets ENABLE.
    * - error events
      - an event not yet taken by the APB side is dropped
      - an event still crossing may be recorded once after the reset ends. None is invented.
    * - after the reset
-     - with ENABLE still high, the core samples the table base and raises ``wr_ready`` a few cycles after the
-       reset ends
-     - an access that starts in the first ``pclk`` cycle after the reset ends completes normally
+     - with ENABLE still high, the core samples the committed base and raises ``wr_ready`` three ``clk``
+       cycles after the reset ends
+     - an access that starts in the first ``pclk`` cycle after the reset ends completes normally. No access
+       may start earlier, because one whose setup phase is sampled at or before the edge at which the reset
+       ends is never completed (``apb_pready`` stays low). An APB master released by the same ``presetn``
+       therefore waits two ``pclk`` cycles before its first access.
 
 A work request offered in the first cycle after a core reset ends is taken when ``wr_ready`` rises. No read
 is outstanding in that cycle, so the host interface sends no read data, and a read request can leave only after
@@ -607,13 +675,15 @@ Where requests meet
        list in its own slot, and no data mixes between handles.
    * - a flush or a new table base while slots are held
      - All tags are cleared after any lookup in progress, and lookups wait for the clear. Held and filling slots
-       stay in use, so work requests already accepted finish with the lists they found. Later work requests
-       miss and read their lists from the table base now in force.
+       stay in use, so work requests already looked up finish with the lists they found. A work request looked
+       up after the clear misses and reads its list from the table base now in force, also when it was
+       accepted before the core sampled that base. A driver that changes tables therefore waits for
+       STATUS.IDLE first (see `Enable, flush and table base`_).
    * - an APB write of ENABLE against the core's sampling
-     - ENABLE reaches the core two or three ``clk`` cycles after the write, and the core samples TABLE_BASE in
-       that same cycle. A base written by an earlier access is always stable by then, because an APB access
-       lasts at least two ``pclk`` cycles. Nothing written to TABLE_BASE while the core sees ENABLE high is
-       sampled.
+     - The write that raises ENABLE loads the committed copy at the same ``pclk`` edge. ENABLE reaches the core
+       two or three ``clk`` cycles later, and the core samples the copy in that cycle, so the copy is stable
+       when it is sampled. A base written by an earlier access is in the copy. A base written by a later
+       access is not used until ENABLE rises again.
    * - ``tx_tready`` low at a packet boundary
      - The last beat stays on the port with ``tx_tvalid`` and ``tx_tlast`` high until it is taken. The next
        packet's first beat follows it on a new beat, and no byte of the next packet joins the last beat. The

@@ -189,10 +189,12 @@ Input buffer and window
 -----------------------
 
 R1 takes each read-data beat next to the west pins, with a skid entry so that ``rd_tready`` can leave a
-register. It checks the tag and keep of each beat and sends refill beats to the cache and payload beats towards
-the window. A payload beat goes straight into the window when the buffer is empty and the window has room, and
-otherwise through the 64-beat buffer. Macro k of the buffer holds bytes 8k to 8k + 7 of every beat, and the
-buffer's read data register is the last stage before the window.
+register, and sends refill beats to the cache and payload beats towards the window. Every check on read data,
+the cache's check of a refill beat's slot included, is made at the beat's transfer on ``rd_*``. Its error event
+is raised one or two cycles later, also while the beat waits in R1 or its skid entry. A payload beat goes
+straight into the window when the buffer is empty and the window has room, and otherwise through the 64-beat
+buffer. Macro k of the buffer holds bytes 8k to 8k + 7 of every beat, and the buffer's read data register is
+the last stage before the window.
 
 Crossbar
 --------
@@ -220,9 +222,12 @@ Registers and crossings
 -----------------------
 
 ``apb_regs`` runs on ``apb_clk`` and holds the control, table base and error registers. The enable and flush
-bits cross into the core through ``sync_2ff``. The table base is held data, which the core samples only at the
-rising edge of the synchronized enable, so the driver writes it while the engine is disabled. Idle, the core's
-reset state and the enable seen by the core cross into the APB domain as synchronized levels. Each error class
+bits cross into the core through ``sync_2ff``. The table base crosses as held data. The CTRL write that raises
+ENABLE loads a committed copy of TABLE_BASE_LO and TABLE_BASE_HI at the same edge as ENABLE. Nothing else loads
+the copy, and no reset clears it. The core samples the copy at each rising edge of its synchronized enable, at
+least two ``clk`` cycles after the copy was loaded, so the copy is stable when it is sampled and the core only
+ever takes a base that was written as a whole. Idle, the core's in-reset level and the enable seen by the core
+cross into the APB domain as synchronized levels, which reset to 0 with the APB domain. Each error class
 crosses as a four-phase request and acknowledge, so a reset of either domain alone neither repeats nor invents
 an event. Events of one class that arrive during a handshake are merged into the next one. Every crossing is
 bounded by a maximum delay of one core period.
@@ -232,7 +237,7 @@ Pipeline and latency
 
 The latency bound counts from the read-data beat that completes an output beat (or ends its packet) to that
 output beat. With the input buffer empty and the output ready, the completing beat takes five cycles to the
-east port.
+east port when a single group takes bytes from it.
 
 .. list-table:: Pipeline from the west stream to the east stream
    :header-rows: 1
@@ -258,10 +263,12 @@ east port.
      - output register at the east pins
 
 The group that uses a beat is already decoded when the beat arrives, because the expander runs ahead of the
-data. A beat that goes through the input buffer takes two cycles more (buffer write, then its read data
-register), so seven cycles. The bound is ten cycles, and the transmit scheduler's cut-through timer depends on
-it, so we close timing within these stages and add none. That leaves three cycles of margin through the
-buffer and five on the bypass.
+data. The crossbar issues one group a cycle, so every further group that takes bytes from the completing beat,
+up to the group that completes the output beat, adds a cycle. Short chained fragments spread one beat over many
+groups (six for contiguous 3-byte fragments at NFRAG = 4), and the interface document gives the latency that
+results and the entries for which the bound holds. A beat that goes through the input buffer takes two cycles
+more (buffer write, then its read data register). The bound is ten cycles, and the transmit scheduler's
+cut-through timer depends on it, so we close timing within these stages and add none.
 
 An output beat that still waits for bytes of later reads cannot leave before they arrive. With 8-byte fragments
 at a stride of 1,024, beat 0 needs the bytes of reads 0 to 7, and it is read 7's beat that completes it. The
