@@ -86,8 +86,8 @@ otherwise.
      - The latency bound failed for short strided fragments. With 8-byte fragments at stride 1,024, beat 0
        left 12 cycles after its first read.
      - high
-     - The bound counts from the beat that completes an output beat. The pipeline takes 5 cycles, 7 through the
-       buffer.
+     - The bound counts from the beat that completes an output beat. An output beat leaves 4 cycles after it, plus
+       one for each group that takes bytes from that beat (interface, Performance).
      - latency (contiguous, and 8-byte fragments at a large stride)
    * - 12
      - The west pins did not fit. The macro rows block M4 at the west corners, leaving 57 um for 815 pins at

@@ -5,7 +5,7 @@ Gather datatype engine interface
 The engine takes work requests and host read data on its west edge, sends host read requests back west, and
 sends one packet of packed bytes per work request east to the packet builder. Software controls it over APB on
 the north edge. This document gives everything that is seen at the ports and registers. The internal design is
-in the specification (``specification.rst``).
+in the specification, *Gather datatype engine*.
 
 Ports
 =====
@@ -409,7 +409,8 @@ cycles after its completing read-data beat, plus one cycle for each group that t
 beat, up to the group that completes the output beat. When one group finishes the beat the latency is 5 cycles.
 The latency run measures this on contiguous 16-byte fragments and prints it as ``FIGURE latency_cycles``.
 Shorter fragments spread a beat over more groups. The table gives the latency for a list of one entry of
-contiguous fragments from a 64-byte aligned source.
+contiguous fragments from a 64-byte aligned source. Its other rows follow from the rule and the crossbar's
+group forming, and no run measures them.
 
 .. list-table:: Latency of contiguous fragments (cycles)
    :header-rows: 1

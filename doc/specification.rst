@@ -9,7 +9,7 @@ carries one engine per port.
 
 The block is closed in ASAP7 as one flat level, ``gather_engine``. Stepping A0 runs at 980 ps. Stepping B0
 runs at 940 ps and is reached by timing ECO rounds on the frozen A0 database. Everything seen at the ports
-and registers is specified in *Gather datatype engine interface* (``interface.rst``), and this document
+and registers is specified in *Gather datatype engine interface*, and this document
 refers to it for formats and rules rather than repeating them.
 
 Data flow
