@@ -129,6 +129,8 @@ module gather_engine #(
     );
 
     // Interval cache
+    logic [31:0]  list_end_known;
+    logic [191:0] list_end_index;
     logic         refill_read_valid;
     logic [63:0]  refill_read_address;
     logic [4:0]   refill_read_slot;
@@ -181,6 +183,8 @@ module gather_engine #(
         .entry_read_index   (entry_read_index),
         .entry_read_grant   (entry_read_grant),
         .entry_read_data    (entry_read_data),
+        .list_end_known     (list_end_known),
+        .list_end_index     (list_end_index),
         .tag_error          (cache_tag_error),
         .idle               (cache_idle)
     );
@@ -212,6 +216,8 @@ module gather_engine #(
         .entry_read_index(entry_read_index),
         .entry_read_grant(entry_read_grant),
         .entry_read_data (entry_read_data),
+        .list_end_known  (list_end_known),
+        .list_end_index  (list_end_index),
         .payload_valid   (payload_valid),
         .payload_address (payload_address),
         .payload_length  (payload_length),

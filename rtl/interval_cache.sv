@@ -39,6 +39,9 @@ module interval_cache (
     output logic         entry_read_grant,
     output logic [63:0]  entry_read_data,
 
+    output logic [31:0]  list_end_known,
+    output logic [191:0] list_end_index,
+
     output logic         tag_error,
     output logic         idle
 );
@@ -321,6 +324,47 @@ module interval_cache (
         end else begin
             tag_error <= refill_check_fail;
         end
+    end
+
+    // List end of each slot, from the first entry with bit 63 set, or entry 63
+    // The expander reads a list whose end is known without reading past it, so it can start on the next list
+    // in the following cycle.
+    logic [7:0] beat_ends;
+    logic [2:0] beat_end_lane;
+
+    always_comb begin
+        beat_end_lane = 3'd0;
+        for (int lane = 7; lane >= 0; lane--) begin
+            beat_ends[lane] = refill_data[64 * lane + 63];
+            if (refill_data[64 * lane + 63]) begin
+                beat_end_lane = 3'(lane);
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_n) begin
+            list_end_known <= 32'd0;
+        end else begin
+            if (beat_write && !list_end_known[refill_slot] && (beat_ends != 8'd0 || beat_count[2:0] == 3'd7)) begin
+                list_end_known[refill_slot] <= 1'b1;
+            end
+            if (allocate) begin
+                list_end_known[chosen_q] <= 1'b0;
+            end
+        end
+    end
+
+    logic [5:0] end_index [32];
+
+    always_ff @(posedge clk) begin
+        if (beat_write && !list_end_known[refill_slot]) begin
+            end_index[refill_slot] <= beat_ends != 8'd0 ? {beat_count[2:0], beat_end_lane} : 6'd63;
+        end
+    end
+
+    for (genvar s = 0; s < 32; s++) begin : g_end_index
+        assign list_end_index[6 * s +: 6] = end_index[s];
     end
 
     // Tag store

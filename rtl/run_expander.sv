@@ -23,6 +23,8 @@ module run_expander #(
     output logic [5:0]              entry_read_index,
     input  logic                    entry_read_grant,
     input  logic [63:0]             entry_read_data,
+    input  logic [31:0]             list_end_known,
+    input  logic [191:0]            list_end_index,
 
     output logic                    payload_valid,
     output logic [63:0]             payload_address,
@@ -41,12 +43,27 @@ module run_expander #(
     localparam int QUEUE_DEPTH = 4;
 
     // Entry fetch
+    // A request is taken into the pending context while the current list is still read, and the fetch moves to
+    // it in the cycle after the list's last read. Where the cache knows the list's end, the fetch stops at that
+    // entry, so the next list's first read follows at once. Otherwise the end shows only when the entry arrives,
+    // and the read granted in that cycle is dropped.
     logic       fetch_active;
     logic [4:0] fetch_slot;
     logic [1:0] fetch_request;
     logic [5:0] fetch_index;
+    logic       fetch_end_known;
+    logic [5:0] fetch_end_index;
+    logic       fetch_at_end;
+    logic       fetch_done;
+    logic       fetch_free;
+    logic       pending_valid;
+    logic [4:0] pending_slot;
+    logic [1:0] pending_request;
+    logic       pending_end_known;
+    logic [5:0] pending_end_index;
     logic       arrive_valid;
     logic       arrive_drop;
+    logic       arrive_open;
     logic [1:0] arrive_request;
     logic [5:0] arrive_index;
     logic [2:0] queue_count;
@@ -58,15 +75,20 @@ module run_expander #(
     assign entry_read_slot = fetch_slot;
     assign entry_read_index = fetch_index;
     assign fetch_grant = entry_read_valid && entry_read_grant;
-    assign request_take = !fetch_active && request_valid;
+    assign request_take = request_valid && !pending_valid;
 
     assign arrive_push = arrive_valid && !arrive_drop;
     assign arrive_last = entry_read_data[63] || (arrive_index == 6'd63);
+
+    assign fetch_at_end = (fetch_end_known && fetch_index == fetch_end_index) || fetch_index == 6'd63;
+    assign fetch_done = (fetch_grant && fetch_at_end) || (arrive_push && arrive_open && entry_read_data[63]);
+    assign fetch_free = !fetch_active || fetch_done;
 
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             fetch_active <= 1'b0;
             fetch_index <= 6'd0;
+            pending_valid <= 1'b0;
             arrive_valid <= 1'b0;
             arrive_drop <= 1'b0;
             list_error <= 1'b0;
@@ -75,27 +97,55 @@ module run_expander #(
             list_error <= arrive_push && (arrive_index == 6'd63) && !entry_read_data[63];
 
             // A read granted in the cycle the last entry arrives belongs to the same list and is dropped
-            arrive_drop <= fetch_grant && arrive_push && entry_read_data[63];
+            arrive_drop <= fetch_grant && arrive_push && arrive_open && entry_read_data[63];
 
-            if (request_take) begin
-                fetch_active <= 1'b1;
+            if (fetch_free) begin
+                fetch_active <= pending_valid || request_take;
                 fetch_index <= 6'd0;
-            end else if ((fetch_grant && fetch_index == 6'd63) || (arrive_push && entry_read_data[63])) begin
-                fetch_active <= 1'b0;
-            end else if (fetch_grant) begin
-                fetch_index <= fetch_index + 6'd1;
+                pending_valid <= 1'b0;
+            end else begin
+                if (request_take) begin
+                    pending_valid <= 1'b1;
+                end
+                if (fetch_grant) begin
+                    fetch_index <= fetch_index + 6'd1;
+                end
             end
         end
     end
 
+    // Each context follows its slot's list end, flag and index together. A list that is still filling learns
+    // its end while it is read, and a flag one cycle late only makes the fetch wait for the entry's arrival.
     always_ff @(posedge clk) begin
         if (request_take) begin
+            pending_slot <= request_slot;
+            pending_request <= request_index;
+            pending_end_known <= list_end_known[request_slot];
+            pending_end_index <= list_end_index[6 * request_slot +: 6];
+        end else begin
+            pending_end_known <= list_end_known[pending_slot];
+            pending_end_index <= list_end_index[6 * pending_slot +: 6];
+        end
+
+        if (fetch_free && pending_valid) begin
+            fetch_slot <= pending_slot;
+            fetch_request <= pending_request;
+            fetch_end_known <= pending_end_known;
+            fetch_end_index <= pending_end_index;
+        end else if (fetch_free) begin
             fetch_slot <= request_slot;
             fetch_request <= request_index;
+            fetch_end_known <= list_end_known[request_slot];
+            fetch_end_index <= list_end_index[6 * request_slot +: 6];
+        end else begin
+            fetch_end_known <= list_end_known[fetch_slot];
+            fetch_end_index <= list_end_index[6 * fetch_slot +: 6];
         end
+
         if (fetch_grant) begin
             arrive_request <= fetch_request;
             arrive_index <= fetch_index;
+            arrive_open <= !fetch_at_end;
         end
     end
 
@@ -534,7 +584,7 @@ module run_expander #(
     assign write_valid = output_valid && output_ready;
     assign payload_valid = output_valid && output_read && write_room;
 
-    assign idle = !fetch_active && !arrive_valid && (queue_count == 3'd0) && !prep1_valid && !next_valid
+    assign idle = !fetch_active && !pending_valid && !arrive_valid && (queue_count == 3'd0) && !prep1_valid && !next_valid
                && !walk_active && !group_valid && !output_valid;
 
 endmodule
