@@ -91,6 +91,9 @@ eight-beat refill therefore takes between 8 and 16 cycles of the read-data port 
 every cycle. The expander may start on a slot that is still filling, but it reads entry e only after entry e is
 in its bank (not in the hold register), so we never rely on the macros' read-during-write behaviour.
 
+As each refill beat is written, the cache also records the slot's list end, the index of its first entry with
+bit 63 set, or 63 when the list has none. The expander uses it to stop reading a list at its last entry.
+
 A rising edge of the synchronized flush, and the sampling of a new table base, clear every tag valid bit.
 A lookup in progress finishes first and its tag is cleared with the others, and lookups wait until the clear
 is done. The clear releases no slot. Held slots stay held and filling slots keep filling until their requests
@@ -291,12 +294,18 @@ lane, leaving out 4 KiB boundaries, and finds one beat a cycle throughout. With 
 two thirds of a beat (0.67 for lengths 66 and 129), and it fails.
 
 The engine holds one output beat a cycle across entry boundaries and across work requests. The expander reads
-entries ahead into a four-entry queue, and it starts on the next work request's list as soon as the last entry
-of the current list has arrived, so the walk moves from one entry to the next, and from one list to the next,
-without a gap. Two bench runs check this and fail on any cycle without an output beat inside their measured
-window. The workload's 16-byte window spans eight work requests whose lists have two entries each (1,007 beats
-in 1,007 cycles). The short run's second window spans nine work requests of sparse 64-byte fragments, with lists
-of one and two entries and single-fragment lists between long ones (124 beats in 124 cycles).
+entries ahead into a four-entry queue, one a cycle, and takes the next work request while the current list is
+still read. When the cache knows the current list's end, the expander reads up to that entry and reads the next
+list's entry 0 in the following cycle, so the walk moves from one entry to the next, and from one list to the
+next, without a gap, also when every entry takes one walk cycle. A list that is still filling when it is taken
+learns its end only when that entry arrives. The read granted in that cycle is dropped, which costs a cycle,
+but such a list waits for its refill anyway. Bench runs check this and fail on any cycle without an output beat
+inside their measured window. The workload's 16-byte window spans eight work requests whose lists have two
+entries each (1,007 beats in 1,007 cycles). The short run's second window spans nine work requests of sparse
+64-byte fragments, with lists of one and two entries and single-fragment lists between long ones (124 beats in
+124 cycles). Its last windows span three work requests of 48 one-beat entries each, once with 16-byte
+fragments four to an entry and once with 64-byte entries, with the host answering 20 cycles after each read
+(144 beats in 144 cycles each).
 
 A work request also needs a cache lookup of at least four cycles, and a list change three cycles of entry
 reads, both overlapped with the expansion of the requests ahead of it. By the RTL, a run of work requests of
