@@ -409,8 +409,9 @@ cycles after its completing read-data beat, plus one cycle for each group that t
 beat, up to the group that completes the output beat. When one group finishes the beat the latency is 5 cycles.
 The latency run measures this on contiguous 16-byte fragments and prints it as ``FIGURE latency_cycles``.
 Shorter fragments spread a beat over more groups. The table gives the latency for a list of one entry of
-contiguous fragments from a 64-byte aligned source. Its other rows follow from the rule and the crossbar's
-group forming, and no run measures them.
+contiguous fragments from a 64-byte aligned source, as the largest over the packet's output beats. Its other
+rows follow from the rule. A simulation of the RTL at commit 670a8c8, with a copy of the bench kept outside the
+project, gave the same figures, but no bench run checks them.
 
 .. list-table:: Latency of contiguous fragments (cycles)
    :header-rows: 1
@@ -444,13 +445,15 @@ group forming, and no run measures them.
      - 5 or 6
      - 5 to 7
 
-A fragment that is split at the end of a beat also spreads that beat over two groups, so a 100-byte fragment
-at lane 57 takes 6 cycles.
+A fragment that is split at the end of a beat also spreads that beat over two groups, so in a run of
+contiguous 100-byte fragments from lane 57 some output beats take 6 cycles. A single such fragment takes 5.
 
 At NFRAG = 4 the bound of 10 cycles holds for every entry that is not chained and for every chained entry whose
-stride is 4 bytes or more (5 bytes or more at NFRAG = 3). Contiguous 3-byte fragments take 10 cycles in the
-table's case, but up to 11 where an earlier entry of the packet or a 4 KiB boundary shifts their groups against
-the output beats. The transmit scheduler's cut-through timer may count on the bound only for the entries for
+stride is 4 bytes or more (5 bytes or more at NFRAG = 3), 4 KiB boundaries included. Contiguous 3-byte
+fragments take 10 cycles in the table's case, but 11 where the source lane or an earlier entry of the packet
+shifts their groups against the output beats, and 12 on a packet's last beat where a 4 KiB boundary splits a
+fragment. Shifted in the same way, 1-byte and 2-byte fragments take up to 21 and 13 cycles. The transmit
+scheduler's cut-through timer may count on the bound only for the entries for
 which it holds. An output beat never waits for a later read-data beat than the one that completes it, also
 when the host stalls inside a response.
 
