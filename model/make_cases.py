@@ -136,6 +136,12 @@ def short():
     for form, handle in enumerate([7, 8]):
         for index in range(4):
             case.request(payload(15 + 4 * form + index), handle)
+
+    # Two single-entry lists between two lists of one-beat entries, from the cache. The second single-entry
+    # list is taken in the cycle in which the first one's entry is read, and its end is already known.
+    case.parameters[2] = len(case.requests)
+    for index, handle in enumerate([8, 5, 5, 8]):
+        case.request(payload(23 + index), handle)
     return case
 
 
@@ -259,6 +265,13 @@ def cache():
     for index, (first, second) in enumerate(zip(resident, missed)):
         case.request(payload(index) + 0x50000, first)
         case.request(payload(index) + 0x60000, second)
+
+    # Lists of nine one-beat entries, whose last entry is the first of the second refill beat, each missing
+    # once while the host pauses between refill beats for a different number of cycles
+    case.parameters[3] = len(case.requests)
+    for index, handle in enumerate(range(81, 93)):
+        case.set_list(handle, [Entry(512 * position, 64, 1, 0, False) for position in range(9)])
+        case.request(payload(index) + 0x70000, handle)
     return case
 
 

@@ -1166,6 +1166,17 @@ module gather_engine_tb;
         fail($sformatf("one-beat entries of handle %0d: %0d beats in %0d cycles, first to last, expected 144 in 144",
                        int'(request_word(first)[79:64]), window_beats + 1, window_cycle - window_start + 1));
     end
+
+    // two single-entry lists between lists of one-beat entries, one beat every cycle from first to last
+    core_cycles(40);
+    window_first_packet = parameter_2;
+    window_first_beat = 0;
+    window_last_packet = parameter_2 + 3;
+    window_every_cycle = 1'b1;
+    run_requests(parameter_2, parameter_2 + 4);
+    if (window_open || window_beats == 0) fail("single-entry window did not close");
+    $display("single-entry lists between one-beat entries: %0d beats in %0d cycles", window_beats + 1,
+             window_cycle - window_start + 1);
   endtask
 
   task automatic run_cache();
@@ -1189,7 +1200,17 @@ module gather_engine_tb;
     latency_min = 13;
     latency_max = 13;
     core_cycles(20);
-    run_requests(parameter_2, request_count);
+    run_requests(parameter_2, parameter_3);
+
+    // Nine-entry lists that miss while the host pauses 2 to 13 cycles between refill beats. At one pause the
+    // expander reads entry 7 as beat 1 is written, so it learns that entry 8 ends the list only when entry 8
+    // arrives, and the read that it was granted in that cycle must not become a tenth entry.
+    core_cycles(20);
+    for (int request = parameter_3; request < request_count; request++) begin
+      beat_gap = 2 + request - parameter_3;
+      run_requests(request, request + 1);
+    end
+    beat_gap = 0;
   endtask
 
   task automatic run_latency();
