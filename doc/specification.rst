@@ -305,7 +305,8 @@ entries each (1,007 beats in 1,007 cycles). The short run's second window spans 
 64-byte fragments, with lists of one and two entries and single-fragment lists between long ones (124 beats in
 124 cycles). Its last windows span three work requests of 48 one-beat entries each, once with 16-byte
 fragments four to an entry and once with 64-byte entries, with the host answering 20 cycles after each read
-(144 beats in 144 cycles each).
+(144 beats in 144 cycles each). A last window runs a 48-entry list, two single-entry lists and another
+48-entry list back to back (98 beats in 98 cycles).
 
 A work request also needs a cache lookup of at least four cycles, and a list change three cycles of entry
 reads, both overlapped with the expansion of the requests ahead of it. By the RTL, a run of work requests of

@@ -12,9 +12,9 @@ or empty case file for either seed fails the run. The second seed's random draws
 with that seed alone, because only the vectors and the bench's main thread are seeded again. A single seed can
 still be run with ``+seed=N``.
 
-All twelve runs pass in the sign-off bench check (``build/signoff/mutants-1``; the cache run's row is from
-the check after its third part was added, below). Each takes well under the 40
-seconds that ``design.json`` allows, and all twelve take about 0.9 s together in Verilator, plus the build.
+All twelve runs pass in the sign-off check ``signoff run signoff/gather_engine.toml --only
+design,bench,coverage,mutants`` at commit 6bf8405, whose RTL is that of this commit. Each takes well under the
+40 seconds that ``design.json`` allows, and all twelve take about 1.2 s together in Verilator, plus the build.
 
 .. list-table:: Bench runs in the sign-off bench check
    :header-rows: 1
@@ -25,40 +25,40 @@ seconds that ``design.json`` allows, and all twelve take about 0.9 s together in
      - Verilator time (s)
    * - ``+test=workload``
      - 1,628
-     - 0.080
+     - 0.066
    * - ``+test=short``
-     - 1,097
-     - 0.050
+     - 1,954
+     - 0.076
    * - ``+test=latency``
      - 5,454
-     - 0.136
+     - 0.148
    * - ``+test=random +seeds=1,2``
-     - 2,168 (1,005 for seed 1)
-     - 0.079
+     - 2,827 (995 for seed 1)
+     - 0.034
    * - ``+test=directed``
      - 1,893
-     - 0.072
+     - 0.065
    * - ``+test=cache``
-     - 5,628
-     - 0.160
+     - 8,689
+     - 0.217
    * - ``+test=errors``
-     - 1,587
-     - 0.039
+     - 6,066
+     - 0.161
    * - ``+test=core_reset``
-     - 1,434
-     - 0.041
+     - 2,281
+     - 0.058
    * - ``+test=apb_reset``
-     - 1,566
-     - 0.042
+     - 5,781
+     - 0.127
    * - ``+test=control``
      - 1,515
-     - 0.038
+     - 0.033
    * - ``+test=pages``
-     - 9,179
-     - 0.210
+     - 9,199
+     - 0.199
    * - ``+test=next_cycle``
      - 1,974
-     - 0.053
+     - 0.050
 
 Host latency
 ============
@@ -125,7 +125,7 @@ in all 24 pairs.
 Results
 =======
 
-The bench, coverage and mutant figures below come from the sign-off run in ``build/signoff/mutants-1``
+The bench, coverage and mutant figures below come from that sign-off check at commit 6bf8405
 (``signoff run signoff/gather_engine.toml --only design,bench,coverage,mutants``), with the twelve runs of
 ``design.json`` and no other bench. The command does not accept ``--release`` together with ``--only``, but
 with no extra bench declared these counts are the ones that a release judges.
@@ -144,11 +144,11 @@ with no extra bench declared these counts are the ones that a release judges.
      - pass
    * - line coverage
      - 90%
-     - 99.8% (892 of 894)
+     - 99.8% (950 of 952)
      - pass
    * - branch coverage
      - 90%
-     - 99.7% (364 of 365)
+     - 99.7% (393 of 394)
      - pass
    * - mutants caught
      - 85%
@@ -196,17 +196,17 @@ On the routed database of run 05, whose SRAM clock pins hung partly on gated lea
 also flagged ``cache.lookup_slot[4:2]``, with twelve bits of ``cache.group_slot_q`` (the group index, a constant
 that synthesis removes) without a partner. With the clock fixed it passes on run 06 without an RTL change.
 
-The uncovered branch is the victim search finding no candidate (``interval_cache.sv``, the else at line 227).
-The specification leaves at least 26 candidates at every lookup, so it cannot be reached. It is not excluded,
+The uncovered branch is the victim search finding no candidate (``interval_cache.sv``, the else at line 236,
+and its two lines). The specification leaves at least 26 candidates at every lookup, so it cannot be reached. It is not excluded,
 because both figures stand above 90% with it.
 
 Surviving mutants
 =================
 
 Four of the 30 mutants drawn over all modules survive the twelve runs, and one of the 20 drawn in control logic
-(``build/signoff/mutants-1/mutants/mutants.csv``). Each was worked through by hand and changes nothing at the
-ports, but the sign-off command could not prove them equivalent, so they stay listed. The mutant check took
-294 s with four jobs.
+(``mutants/mutants.csv`` of the check at commit 6bf8405). Each was worked through by hand and changes nothing
+at the ports, but the sign-off command could not prove them equivalent, so they stay listed. The mutant check
+took 557 s with three jobs.
 
 .. list-table::
    :header-rows: 1
@@ -222,9 +222,11 @@ ports, but the sign-off command could not prove them equivalent, so they stay li
        group can be issued into the slot, so the rewrite lands at least one edge after the read.
    * - 20: lost reset of one slot's refill beat count
      - The count is read only for a slot allocated after the reset, and allocation clears it.
-   * - 25: one bit of the input buffer's count stuck at 0 in its empty flag
+   * - 27: one bit of the input buffer's count stuck at 0 in its empty flag
      - The read register is empty only in the cycle after one in which the count was zero, so the count is then
-       at most one, and a count of four with the buffer looking empty does not occur.
+       at most one, and a count of four with the buffer looking empty does not occur. Yosys's ``sat
+       -tempinduct`` proved ``read_valid || buffer_count != 4`` on a copy of ``input_buffer.sv``, with the
+       buffer's read data and gated registers left free.
    * - 99 (control): byte merge, ``count != 0`` stuck at 1
      - With a count of zero the run mask is already empty.
 
@@ -269,6 +271,44 @@ The next-cycle run was first declared as an extra bench in ``signoff/gather_engi
 (25 of 30). Folding the two random seeds into one run made room for it among the twelve, and the score by the
 design's own runs rose to 86.7%.
 
+Table base, status, read-data errors and list changes
+=====================================================
+
+These phases were added to existing runs, and each failed on the RTL before its mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - phase
+   * - core_reset
+     - TABLE_BASE_LO is rewritten while enabled, the core alone is reset (21 or 30 cycles, 4 or 40 cycles after
+       the write) and TABLE_BASE_HI is written 10 or 60 cycles after the reset. The refill of handle 7 must
+       read at the base committed before, 0x000000AA_11111000 + 512 × 7. Every refill in the bench is checked
+       against the base that the core held when its work request was taken.
+   * - apb_reset
+     - A work request is held through a core reset, and the APB domain alone is reset as the core leaves its
+       own, with ``rst_n`` released 2.0, 2.5, 3.0 and 3.5 ns before the ``pclk`` edge. A request taken then
+       must read its list at the driver's base. Then APB resets alone of one, two and three ``pclk`` cycles,
+       each followed by four STATUS reads from the first cycle after the reset, which must read CORE_RESET 0.
+   * - errors
+     - With ``tx_tready`` low the run counts the beats taken before ``rd_tready`` stays low, then marks the last
+       or the second last with a wrong ``rd_tid`` or a hole in ``rd_tkeep``, on a chained entry of 2,048-byte
+       fragments repeated six times (a fragment is at most 2,048 bytes). Two more passes offer an unasked
+       refill beat behind a payload beat that cannot leave. ERROR must hold the bits at the ninth ``pclk``
+       edge after the transfer.
+   * - short
+     - Three work requests of 48 one-beat entries each (16 bytes repeated four times, then 64-byte entries),
+       from a warm cache with the host answering 20 cycles after each read, must give 144 beats in 144 cycles.
+       A last window runs a 48-entry list, two single-entry lists and another 48-entry list back to back and
+       fails on any cycle without an output beat (98 beats in 98 cycles). It catches a list whose known end
+       is taken as unknown (mutant 105).
+   * - cache
+     - Twelve nine-entry lists end at entry 8, the first entry of the second refill beat, and each misses once
+       with the host pausing 2 to 13 cycles between refill beats. At one pause the expander learns the end only
+       when entry 8 arrives, and the read granted then must be dropped (mutant 106).
+
 Known limits
 ============
 
@@ -280,5 +320,9 @@ Known limits
 * The four-state simulation of the RTL runs on Yosys's elaborated output, because Icarus does not read some of
   the RTL's constructs. In that form a multiplexer spreads an unknown more than an ``if`` does, so the check
   is stricter than the RTL's own semantics.
-* The specification does not state that one beat a cycle holds across entries and work requests when the
-  expander sets the pace. The short run assumes it and the RTL meets it.
+* The table-base case at the end of a core reset reproduces only for some phases of ``clk`` against
+  ``pclk``. Of the four release times of the apb_reset run, two take the request in that window. The
+  core_reset run's case uses two fixed timings, not a random sweep.
+* The cache run's dropped-read phase depends on one of its twelve refill pauses lining up with the expander's
+  fetch (the pause of 8 cycles in this RTL), so a change of the RTL's timing by more than a few cycles could
+  move it out of the sweep.
