@@ -6,8 +6,9 @@ The gather datatype engine is delivered to the chip as one flat hard block, ``ga
 NIC places two of them, one per port. The die is 274.32 × 170.64 um and holds twenty SRAM macros and, in run 11,
 115,013 cells. Data flows from west to east. The host interface connects on the west edge, the packet builder
 on the east edge, APB on the north edge, and clock, reset and scan come in on the south edge. Stepping A0 runs
-``core_clk`` at 980 ps and stepping B0 at 940 ps, from the same frozen database. A0 is signed off
-(run 11) and B0 is not yet (see `Steppings A0 and B0`_).
+``core_clk`` at 980 ps and stepping B0 at 940 ps, from the same frozen database. Both are signed off for
+release 1.0 (see `Steppings A0 and B0`_). The RTL after release 1.0 has no signed-off database yet (see `Known
+weaknesses and what was not run`_).
 
 Ports, registers and their behaviour are specified in *Gather datatype engine interface*, and the internal
 design in *Gather datatype engine* (the specification). This note gives what the chip needs on top of them.
@@ -455,8 +456,13 @@ Known weaknesses and what was not run
 
    * - item
      - state
+   * - RTL after release 1.0
+     - The RTL mends the table base sampling, STATUS.CORE_RESET after an APB reset, the timing of read-data
+       errors and the gap at list changes, as the interface document now states. No port, pin, register
+       address or view format changes. Its A0 layout (run 14) is under way, and until it and its B0 ECO pass
+       sign-off, the views and every layout figure in this note are those of release 1.0 (commit 1280a0b).
    * - sign-off verdict
-     - A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``, and again with ``--release``. The release run (run 13) rebuilt both databases from an empty build folder, equal to runs 11's and 12's, and both passed with ``--release`` in its ``make signoff``.
+     - Release 1.0, A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``, and again with ``--release``. The release run (run 13) rebuilt both databases from an empty build folder, equal to runs 11's and 12's, and both passed with ``--release`` in its ``make signoff``.
    * - slew at SS
      - Closed in run 11: no pin over the 320 ps limit at any corner (worst 276.1 ps at SS). Run 10's eight pins
        were gates with a constant output, which the flow now ties off after the floorplan.

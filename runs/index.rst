@@ -2,9 +2,9 @@
 Runs
 ====
 
-The RTL is frozen at commit 4e35bdd. Every run from 04 on is made on that RTL. The netlist is frozen at commit
-14bc231, whose flow built run 11's signed-off base database (A0). Run 12 built the B0 database from it by
-timing ECO rounds at 940 ps.
+Runs 04 to 13 are made on the RTL of commit 4e35bdd, release 1.0's. Its netlist is frozen at commit 14bc231,
+whose flow built run 11's signed-off base database (A0), and run 12 built the B0 database from it by timing
+ECO rounds at 940 ps. Run 14 is made on the RTL frozen at commit 8a5ce45.
 
 Each run that decided something has a record in this folder. Figures are at the slow corner (SS) at 980 ps
 unless the column says otherwise. Placed and clock-tree figures use placement parasitics, and the SRAM figures
@@ -130,3 +130,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none (equal to run 11)
      - none, as runs 11 and 12
      - 115,033 instances; B0 115 Vt swaps (0.10%)
+   * - :doc:`14 <14_mended_rtl>`
+     - A0 from the RTL with the table-base, status, read-data and list-change mends; placement (in progress)
+     - -66.3 ps (placed, ideal clocks)
+     - -1.95 ns
+     - not timed (ideal clocks)
+     - not run
+     - not run
+     - 102,732 synthesized cells; 49.6% after placement

@@ -1,0 +1,89 @@
+==============================
+Run 14: A0 from the mended RTL
+==============================
+
+Command: ``make grt``, then the later stages, in ``/work/main`` with ``build`` a link to an empty folder, on
+commit 8a5ce45 for synthesis (the RTL as frozen now) and later commits that change no stage input. The flow is
+that of release 1.0, on cores 0 to 7 with eight threads.
+
+The RTL mends four faults of release 1.0: the table base that the core samples, STATUS.CORE_RESET after an
+APB reset, the timing of read-data errors on held beats, and the two idle cycles at list changes. Only the
+last two touch the core's timing paths. The read-data checks add three flops beside the pins, and the list
+ends add a per-slot record in the cache and a pending request context in the expander.
+
+Synthesis
+---------
+
+.. list-table:: Synthesized cells by unit (``build/reports/synth_units.txt``)
+   :header-rows: 1
+
+   * - unit
+     - cells, run 14
+     - flops, run 14
+     - cells, release 1.0
+     - flops, release 1.0
+   * - ``buffer`` (input buffer)
+     - 8,511
+     - 2,233
+     - 8,377
+     - 2,230
+   * - ``cache`` (interval cache)
+     - 12,960
+     - 1,432
+     - 11,353
+     - 1,208
+   * - ``expander`` (run expander)
+     - 10,781
+     - 1,369
+     - 9,445
+     - 1,346
+   * - ``registers`` (APB registers)
+     - 620
+     - 188
+     - 505
+     - 133
+   * - other units
+     - 69,860
+     - 6,949
+     - 69,991
+     - 6,949
+   * - total
+     - 102,732
+     - 12,171
+     - 99,671
+     - 11,866
+
+The release 1.0 column was synthesized again on this machine from tag ``v1.0`` and equals run 11's count
+(99,671 cells). The list ends cost 1,607 cells in the cache and 1,336 in the expander, most of them in the
+multiplexers that read a slot's end for the fetch, the pending request and the request being taken. The units
+whose RTL did not change have 131 cells fewer together, in the fragment queue and the byte merge, with the same
+flops, because their synthesis is not the same when other modules change.
+
+Placement
+---------
+
+The floorplan is release 1.0's (die 274.32 × 170.64 um), and the instances take 47.0% of the core after the
+floorplan, against 47.3% in run 11. Global placement took 21 minutes, against 15 for the whole placement in
+run 13; the mutant check ran on cores 8 to 14 at the same time. ``make check-flow`` (both modes), ``make early``
+and ``make check-floorplan`` (1,884 passed, utilization 49.6% after placement) pass on the placed database.
+
+Placed timing with placement parasitics and ideal clocks (``make timing``):
+
+::
+
+   980 ps   tns max -1946.47   wns max -66.34
+   940 ps   tns max -8259.63   wns max -106.34
+
+The worst path runs from the expander's queue read pointer through the work queue's base multiplexer into the
+adder of the first prep stage (``expander/prep1_start[63]``), a path of release 1.0's RTL that the repair
+after the clock tree has closed before. The tag at ``v1.0``, placed on this machine with the same flow, read
+-174.6 ps, so placement alone moves the worst slack by this much between netlists. The picture shows the
+placed database (``runs/14/placement.png``); the macro rows and the cell spread are those of release 1.0.
+
+.. image:: 14/placement.png
+
+Not run yet
+-----------
+
+The clock tree, global and detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the
+views and the own scripts.

@@ -15,14 +15,18 @@ band and the crossbar east of it. The routed picture is in the run record (`runs
 
 ## Targets and results
 
-Every figure below comes from run 13, the release run: one `make signoff RUN=13 SIGNOFF_FLAGS=--release` from
-an empty build folder, whose sign-offs, views and own scripts ran at commit 1280a0b (`runs/13_release_run.rst`).
-A0 figures are from its base database, B0 figures from its ECO database. Both databases equal those of runs 11
+The RTL at this commit is not laid out or signed off yet (see Status). The signed-off databases are those of
+release 1.0 (tag `v1.0`), made from the RTL of commit 1280a0b, and every layout figure in the first table is
+theirs. The second table gives the figures of this commit's RTL.
+
+Every figure of the first table comes from run 13, the release run: one `make signoff RUN=13
+SIGNOFF_FLAGS=--release` from an empty build folder, whose sign-offs, views and own scripts ran at commit
+1280a0b (`runs/13_release_run.rst`). A0 figures are from its base database, B0 figures from its ECO database. Both databases equal those of runs 11
 (A0) and 12 (B0) in DEF and netlist byte for byte, so every figure equals theirs; the records of those runs
 explain how each was reached. Timing figures are the sign-off's, on the final extraction. Runs are recorded in
 `runs/` (table in `runs/index.rst`), and open items stand in `signoff/pending`, which is empty.
 
-| target | limit | A0, 980 ps (run 13) | B0, 940 ps (run 13) |
+| target | limit | release 1.0, A0 at 980 ps (run 13) | release 1.0, B0 at 940 ps (run 13) |
 |---|---|---|---|
 | `func` at SS | setup and hold met | setup +20.5 ps, TNS 0; hold +23.7 ps | setup +10.4 ps, TNS 0; hold +23.7 ps |
 | `func` at TT and FF | setup and hold met | TT setup +183.5, hold +14.5 ps; FF setup +254.3, hold +5.0 ps | TT setup +160.2, hold +14.5 ps; FF setup +221.6, hold +5.0 ps |
@@ -49,40 +53,61 @@ explain how each was reached. Timing figures are the sign-off's, on the final ex
 | static IR drop | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) | VDD 1.83% (12.8 mV), VSS 1.81% (12.7 mV) at 940 ps |
 | power on the workload | none stated | 188.0 mW at TT over the 1,595 ns workload run, sign-off estimate | 193.4 mW at TT over the workload run at 940 ps, sign-off estimate |
 
+The RTL of this commit, by `signoff run` with `--only design,bench,coverage,mutants` on
+`signoff/gather_engine.toml` (980 ps) and `--only bench,goals` on `signoff/gather_engine_eco.toml` (940 ps),
+and its first synthesis in run 14:
+
+| target | limit | result |
+|---|---|---|
+| bench runs | 12, all pass | 12 of 12 at 980 ps and at 940 ps |
+| throughput, 16-byte fragments | 522 Gb/s at A0, 545 Gb/s at B0 (B0 goal 544.6) | 522.4 Gb/s at 980 ps, 544.7 Gb/s at 940 ps |
+| throughput, 8-byte fragments | 261 Gb/s at A0 (B0 goal 272.0) | 261.2 Gb/s at 980 ps, 272.3 Gb/s at 940 ps |
+| one-beat entries across work requests | one beat a cycle | 144 beats in 144 cycles over three work requests (short run) |
+| latency, read data to output | 10 core cycles | 5 cycles |
+| mutants caught | 85% | 86.7% (26 of 30); control logic 95% (19 of 20) |
+| line and branch coverage | 90% | 99.8% and 99.7% |
+| synthesized cells | about 100,000 | 102,732 (release 1.0: 99,671) |
+
 ## RTL freeze
 
-The RTL is frozen at commit 4e35bdd (the range-end multiply in 4-bit slices), the last change that a placed
-timing report called for. From here on an RTL change needs a reason from a report, a review or a failing test.
-Coverage runs in CI from the freeze on.
+The RTL is frozen at commit 8a5ce45. An RTL change needs a reason from a report, a review or a failing test,
+and coverage runs in CI.
 
 ## Netlist freeze
 
-A0 is signed off, and the netlist is frozen at commit 14bc231. Run 11 (`runs/11_a0_rebuild.rst`) built the base
-database with that commit's flow: `signoff run signoff/gather_engine.toml --record` gave SIGNOFF PASS, and so did
-`--release`, with `signoff/pending` empty. From here on the RTL, the A0 scripts, the macro placement, the clock
-tree and the power grid are frozen. `make postroute` rebuilds the base database from that commit; the stage
-keys rebuild a stage only when the content of its inputs changes, and no later commit changes an input of the
-base stages. B0 is built only by timing ECO rounds on a copy of the base (`make eco`).
+The netlist of release 1.0 is frozen at commit 14bc231, whose flow built its base database (run 11), and
+`make signoff` at tag `v1.0` rebuilds both of its databases. The RTL of this commit needs a new A0 base
+database (run 14), whose netlist is frozen once it passes sign-off. From then on the RTL, the A0 scripts, the
+macro placement, the clock tree and the power grid stay as they are, and B0 is built only by timing ECO rounds
+on a copy of the base (`make eco`). The ECO script (`flow/eco.tcl`) and its settings serve the new base as they
+are, so no ECO or metal-change script of release 1.0 is left out of the build.
 
 ## Status
 
-Closed: A0 (980 ps) and B0 (940 ps) are signed off, and release 1.0 is tagged `v1.0`. One `make signoff`,
-the release run (run 13, `runs/13_release_run.rst`), rebuilt both databases from an empty `build/` and judged
-both with `--release`: SIGNOFF PASS for the base (29 passed) and for the ECO database (30 passed), with
-`signoff/pending` empty. It also ran the frozen-structure check, wrote the hand-off views of both databases
-and ran the own scripts on each, all passing. B0 differs from A0 only in 115 Vt swaps in place: every wire,
-pin, clock cell and supply shape is A0's.
+Open. The RTL mends four faults of release 1.0, each with a bench phase that failed before its mend
+(`doc/verification.rst`):
 
-The release run ran in two parts, since it is longer than the machine's working period: synthesis to the
-routed base before the post-route repair at commit 51048c7 (5 hours 33 minutes), then the rest at commit
-1280a0b (2 hours 55 minutes), from the same build folder. No stage input differs between the two commits, so
-the stage keys were equal and the first part's stages did not run again. The sign-offs, views and own scripts
-all ran at commit 1280a0b; the commit tagged `v1.0` adds only the run record and the documents that state its
-results.
+- The core samples a committed copy of the table base, loaded only by the CTRL write that raises ENABLE and
+  changed by neither reset, so a core reset or an APB reset alone never hands it a torn or cleared base.
+- STATUS.CORE_RESET is the synchronized in-reset level, so it reads 0 after an APB reset alone.
+- Read-data beats are checked at their transfer, so a TAG or KEEP error reaches ERROR within a few `pclk`
+  cycles while the output is stalled.
+- The cache records each list's end, and the expander reads the next list's first entry in the cycle after the
+  current list's last, so one-beat entries keep one beat a cycle across work requests.
 
-Open, and not met: the release plan allows about five and a half hours for the release run, and it took 8 hours
-28 minutes of stage time, 2 hours 56 minutes of it in detailed routing. The base stages are frozen, so none was made
-shorter. Known weaknesses and what was not run are listed in `doc/integration.rst`.
+The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 Gb/s). The RTL bench meets them
+at 940 ps, and the next B0 sign-off judges them on a database.
+
+Run 14 (`runs/14_mended_rtl.rst`) builds A0 from this RTL with the flow of release 1.0. It has reached
+placement, whose checks pass. Detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
+own scripts remain, about six hours at run 13's stage times. Until they pass, this RTL is not signed off, and
+release 1.0 (tag `v1.0`, runs 11 to 13) is the signed-off design.
+
+Release 1.0 was signed off by the release run (run 13), which rebuilt both databases from an empty `build/`
+and judged both with `--release`: SIGNOFF PASS for the base (29 passed) and for the ECO database (30 passed),
+with `signoff/pending` empty. B0 differs from A0 only in 115 Vt swaps in place. The release run took 8 hours
+28 minutes of stage time in two parts, against the five and a half hours that the release plan allows, which
+is open and not met. Known weaknesses and what was not run are listed in `doc/integration.rst`.
 
 ## Flow
 
