@@ -86,7 +86,9 @@ The sign-off's logic checks on the placed netlist, with ``-D final`` set to ``3_
 signoff/gather_engine.toml --only size,structure,crossings,rtl``), pass: size (102,732 synthesized cells, within 1.5 times the planned 100,000),
 structure (the 12 listed constant outputs), crossings (7 of 7, with the committed table base as the held data
 that the core samples) and the comparison with the RTL, in which 18 of 39,728 compare points
-(``cache.refill_read_address``) rest on 20,000 random cycles, as in release 1.0.
+(``cache.refill_read_address``) rest on 20,000 random cycles, as in release 1.0. The gate simulation
+(``--only gatesim``) passes every bench run on the synthesized and the placed netlist, from three random
+starts and from all ones (24 of 24 items).
 
 Not run yet
 -----------
