@@ -90,8 +90,48 @@ that the core samples) and the comparison with the RTL, in which 18 of 39,728 co
 (``--only gatesim``) passes every bench run on the synthesized and the placed netlist, from three random
 starts and from all ones (24 of 24 items).
 
+Clock tree
+----------
+
+The tree step ran the flow of release 1.0 unchanged, in 91 minutes (5,466 s, against 3,980 s in run 13); the
+CI check ran on the same cores for 39 minutes of it.
+
+.. list-table:: After the tree, with placement parasitics
+   :header-rows: 1
+
+   * - item
+     - run 14
+     - run 11
+   * - balance
+     - 282 branches, means 489.3 to 517.2 ps, 320 buffers
+     - 282 branches, means 499.8 to 524.9 ps, 563 buffers
+   * - splits
+     - 1,678 scan inputs and 379 macro inputs given a cell of their own
+     - 1,865 scan inputs and 378 macro inputs
+   * - setup repair
+     - 2,264 endpoints to repair; 48 buffers, 1,157 cells resized (940 by a Vt swap); stopped with
+       ``RSZ-0062`` at -16.2 ps after 41 minutes
+     -
+   * - hold repair
+     - 6,325 endpoints inside the 10 ps margin; stopped with ``RSZ-0064`` after 35 minutes, most of them at
+       ``operations/queue_macro[0]`` ``ren_in`` (-11.1 ps, then met), 17 hold buffers kept
+     - stopped with ``RSZ-0064`` inside its margin after most of 64 minutes at one scan input
+   * - result
+     - setup -17.2 ps, TNS -0.03 ns; hold +4.6 ps
+     - setup -1.0 ps; hold +8.6 ps
+
+::
+
+   worst slack max -17.2
+   worst slack min 4.6
+   tns max -26.6
+
+The setup repair ended at the enable of the input buffer's lower clock gate (``buffer/low_gate/icg/ENA``), a
+gating check that sizing did not move. The global route repair works on the same margins, and in run 11 it
+took setup from -107.9 ps after the route estimate to +45.0 ps.
+
 Not run yet
 -----------
 
-The clock tree, global and detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the
-views and the own scripts.
+Global and detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
+own scripts.

@@ -131,10 +131,10 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none, as runs 11 and 12
      - 115,033 instances; B0 115 Vt swaps (0.10%)
    * - :doc:`14 <14_mended_rtl>`
-     - A0 from the RTL with the table-base, status, read-data and list-change mends; placement (in progress)
-     - -66.3 ps (placed, ideal clocks)
-     - -1.95 ns
-     - not timed (ideal clocks)
+     - A0 from the RTL with the table-base, status, read-data and list-change mends; clock tree (in progress)
+     - -17.2 ps (clock tree)
+     - -0.03 ns
+     - +4.6 ps (clock tree)
      - not run
      - not run
      - 102,732 synthesized cells; 49.6% after placement
