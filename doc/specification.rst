@@ -560,9 +560,11 @@ their estimates.
      - **11,850**
      - **12,726**
 
-The table comes from ``scripts/synth_report.py`` on run 02's first netlist with the multiplexers on AO22. The frozen
-RTL, on which every run from 04 on is built, synthesizes to 99,671 cells (11,866 flops, 12,749 um²). Of its
-units only the interval cache (11,353 cells) and the run expander (9,445 cells) differ from the table.
+The table comes from ``scripts/synth_report.py`` on run 02's first netlist with the multiplexers on AO22. The RTL
+of release 1.0 synthesizes to 99,671 cells (11,866 flops, 12,749 um²). The RTL as frozen now, with the list
+ends and the pending request of the expander, the read-data checks at transfer and the committed table base,
+synthesizes to 102,732 cells (12,171 flops, 13,066 um²) in run 14: interval cache 12,960 cells, run expander
+10,781, input buffer 8,511 and APB registers 620, and the other units within 131 cells of the table.
 ``make synth`` writes that report to ``build/reports/synth_units.txt``.
 
 No value of NFRAG comes near the estimate of about 50,000 instances. NFRAG = 3 gives 85,062 cells and
