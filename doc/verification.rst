@@ -309,6 +309,15 @@ These phases were added to existing runs, and each failed on the RTL before its 
        with the host pausing 2 to 13 cycles between refill beats. At one pause the expander learns the end only
        when entry 8 arrives, and the read granted then must be dropped (mutant 106).
 
+A stress run outside the project, on the RTL of commit 2d82e59 with a copy of the bench, ran 37,875 cases at
+NFRAG = 4 and 3: random lists for seeds 3 to 2,400 (including lists that end on a refill beat's first entry or
+at entry 63, and more handles than cache slots), random host rates, latencies and stalls, and the other runs
+with seeds 1 to 200. No data, keep, last, address, tag, slot, order, watchdog or idle check failed. The random
+run's check that the fast host answers some read in the cycle after its request failed for 88 of those host
+settings, because the host was still sending earlier responses. At NFRAG = 3 the bench's timing checks, which
+assume NFRAG = 4, fail as expected. The expander's fallback for a list whose end shows only on arrival was
+reached 24 times, and its dropped read 16 times.
+
 Known limits
 ============
 
