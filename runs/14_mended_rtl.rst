@@ -130,8 +130,60 @@ The setup repair ended at the enable of the input buffer's lower clock gate (``b
 gating check that sizing did not move. The global route repair works on the same margins, and in run 11 it
 took setup from -107.9 ps after the route estimate to +45.0 ps.
 
+Global route
+------------
+
+The global route has no overflow, with a little more demand than run 11's:
+
+::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              648679        346771           53.46%             0 /  0 /  0
+   M3             1005498        427146           42.48%             0 /  0 /  0
+   M4              904255        387117           42.81%             0 /  0 /  0
+   Total          5491362       1783264           32.47%             0 /  0 /  0
+
+.. list-table:: Global route and its repair (global-route parasitics)
+   :header-rows: 1
+
+   * - item
+     - run 14
+     - run 11
+   * - before repair
+     - setup -86.4 ps, TNS -4.56 ns; hold -34.4 ps
+     - setup -107.9 ps, TNS -1.37 ns; hold -18.8 ps
+   * - design repair
+     - 297 buffers on 197 nets for slew, 60 cells resized
+     - 449 buffers on 280 nets
+   * - setup repair
+     - 542 endpoints; 24 buffers, 418 cells resized (302 by a Vt swap); stopped with ``RSZ-0062`` at -25.6 ps
+       after 26 minutes, with 3 endpoints left
+     - setup to +45.0 ps
+   * - overflow
+     - none; M2 53.46%, total 32.47%
+     - none; M2 51.39%, total 32.29%
+
+The setup repair stopped where the tree's repair did, at the clock-gating check of the input buffer's lower
+window gate (``buffer/low_gate/icg/ENA``). That gate's enable carries the crossbar's late ``window_advance``
+by design, and its clock is taken early in its branch. On the tree database at SS with placement parasitics:
+
+::
+
+   Startpoint: buffer/window_count[1]$_SDFF_PN0_
+   Endpoint: buffer/low_gate/icg (rising clock gating-check end-point clocked by core_clk)
+                         359.7  359.7   clock network delay (propagated)
+                  90.1   21.0 1040.4 v buffer/low_gate/icg/ENA (ICGx2_ASAP7_75t_L)
+                         153.4 1133.4   clock network delay (propagated)
+                         -53.2 1055.2   library setup time
+
+The launching register's clock arrives 206 ps after the gate's, and the path is already on SLVT cells, so
+sizing has little left. The last driver also reaches the gate through 15.5 fF of wire. In run 11 the same
+check was met, so this is a matter of where this netlist's placement put the gate against its logic, and
+it is the first item for the next stage of this run.
+
 Not run yet
 -----------
 
-Global and detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
+The end of the global route stage (its hold repair was running when this record was written), detailed
+routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
 own scripts.
