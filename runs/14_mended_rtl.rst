@@ -159,9 +159,23 @@ The global route has no overflow, with a little more demand than run 11's:
      - 542 endpoints; 24 buffers, 418 cells resized (302 by a Vt swap); stopped with ``RSZ-0062`` at -25.6 ps
        after 26 minutes, with 3 endpoints left
      - setup to +45.0 ps
+   * - hold repair
+     - 1,878 endpoints inside the 15 ps margin; stopped with ``RSZ-0064`` after 33 minutes, most of them at
+       ``operations/queue_macro[1]`` ``ren_in``; 12 hold buffers kept
+     - hold to +15.0 ps with 251 hold buffers
+   * - after repair and legalization
+     - setup -26.0 ps, TNS -0.06 ns; hold -7.8 ps (``queue_macro[1]`` ``ren_in``); 72 minutes
+     - setup -4.8 ps, TNS under 0.01 ns; hold +13.7 ps; 59 minutes
    * - overflow
      - none; M2 53.46%, total 32.47%
      - none; M2 51.39%, total 32.29%
+
+::
+
+   grt_post: after repair
+   worst slack max -26.0
+   worst slack min -7.8
+   tns max -56.7
 
 The setup repair stopped where the tree's repair did, at the clock-gating check of the input buffer's lower
 window gate (``buffer/low_gate/icg/ENA``). That gate's enable carries the crossbar's late ``window_advance``
@@ -179,11 +193,13 @@ by design, and its clock is taken early in its branch. On the tree database at S
 The launching register's clock arrives 206 ps after the gate's, and the path is already on SLVT cells, so
 sizing has little left. The last driver also reaches the gate through 15.5 fF of wire. In run 11 the same
 check was met, so this is a matter of where this netlist's placement put the gate against its logic, and
-it is the first item for the next stage of this run.
+it is the first item for the next stage of this run. The hold miss is one endpoint, the read enable of a
+fragment-queue macro, where the repair found no buffer that keeps setup at or above zero. Both misses are
+on global-route parasitics, which read setup 20 to 45 ps worse than the extraction after detailed routing,
+and the post-route repair works on both.
 
 Not run yet
 -----------
 
-The end of the global route stage (its hold repair was running when this record was written), detailed
-routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
+Detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
 own scripts.

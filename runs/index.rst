@@ -131,10 +131,11 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none, as runs 11 and 12
      - 115,033 instances; B0 115 Vt swaps (0.10%)
    * - :doc:`14 <14_mended_rtl>`
-     - A0 from the RTL with the table-base, status, read-data and list-change mends; clock tree (in progress)
-     - -17.2 ps (clock tree)
-     - -0.03 ns
-     - +4.6 ps (clock tree)
-     - not run
+     - A0 from the RTL with the table-base, status, read-data and list-change mends; global route with repair
+       (in progress)
+     - -26.0 ps (global route)
+     - -0.06 ns
+     - -7.8 ps (global route)
+     - none
      - not run
      - 102,732 synthesized cells; 49.6% after placement

@@ -99,8 +99,8 @@ The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 G
 at 940 ps, and the next B0 sign-off judges them on a database.
 
 Run 14 (`runs/14_mended_rtl.rst`) builds A0 from this RTL with the flow of release 1.0. It has reached
-the clock tree (setup -17.2 ps and hold +4.6 ps with placement parasitics), and global routing is running.
-Detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
+the global route, without overflow, at setup -26.0 ps (one clock-gating check) and hold -7.8 ps (one macro
+input) on global-route parasitics. Detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
 own scripts remain, about six hours at run 13's stage times. Until they pass, this RTL is not signed off, and
 release 1.0 (tag `v1.0`, runs 11 to 13) is the signed-off design.
 
