@@ -191,7 +191,9 @@ by design, and its clock is taken early in its branch. On the tree database at S
                          -53.2 1055.2   library setup time
 
 The launching register's clock arrives 206 ps after the gate's, and the path is already on SLVT cells, so
-sizing has little left. The last driver also reaches the gate through 15.5 fF of wire. In run 11 the same
+sizing has little left. The last driver also reaches the gate through 15.5 fF of wire. In the global-route
+database the gate stands at (156.4, 74.3) um, at the root of its branch, and that driver
+(``buffer/_11609_``, on net ``buffer/load_low``) at (121.8, 127.2) um, 88 um away. In run 11 the same
 check was met, so this is a matter of where this netlist's placement put the gate against its logic, and
 it is the first item for the next stage of this run. The hold miss is one endpoint, the read enable of a
 fragment-queue macro, where the repair found no buffer that keeps setup at or above zero. Both misses are
