@@ -15,9 +15,10 @@ band and the crossbar east of it. The routed picture is in the run record (`runs
 
 ## Targets and results
 
-The RTL at this commit is not laid out or signed off yet (see Status). The signed-off databases are those of
-release 1.0 (tag `v1.0`), made from the RTL of commit 1280a0b, and every layout figure in the first table is
-theirs. The second table gives the figures of this commit's RTL.
+The RTL at this commit is not signed off yet, and its layout (run 14) has reached the global route (see
+Status). The signed-off databases are those of release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL
+frozen at commit 4e35bdd, and every layout figure in the first table is theirs. The second table gives the
+figures of this commit's RTL.
 
 Every figure of the first table comes from run 13, the release run: one `make signoff RUN=13
 SIGNOFF_FLAGS=--release` from an empty build folder, whose sign-offs, views and own scripts ran at commit
