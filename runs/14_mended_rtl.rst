@@ -193,7 +193,15 @@ by design, and its clock is taken early in its branch. On the tree database at S
 The launching register's clock arrives 206 ps after the gate's, and the path is already on SLVT cells, so
 sizing has little left. The last driver also reaches the gate through 15.5 fF of wire. In the global-route
 database the gate stands at (156.4, 74.3) um, at the root of its branch, and that driver
-(``buffer/_11609_``, on net ``buffer/load_low``) at (121.8, 127.2) um, 88 um away. In run 11 the same
+(``buffer/_11609_``, on net ``buffer/load_low``) at (121.8, 127.2) um, 88 um away.
+
+A probe on a copy of the global-route database in memory, at SS with placement parasitics and nothing
+written back, moved the gate to (139.0, 100.4) um, halfway to that driver, and legalized it. The gating check
+went from -28.1 to +17.8 ps. The gate's branch then clocks 58 ps later, so the worst setup from the 512
+``window_low`` registers fell from +353.0 to +295.1 ps and into them rose from +64.6 to +116.2 ps, while the
+worst hold into them, at a scan input (``buffer/window_low[439]`` SI), fell from +30.3 to -27.6 ps. That is the
+kind of miss that the flow's scan-input split and hold repair mend. A move of the gate, or of its enable logic,
+is a change of the flow, so it restarts the clock tree stage, and it was not made in this run. In run 11 the same
 check was met, so this is a matter of where this netlist's placement put the gate against its logic, and
 it is the first item for the next stage of this run. The hold miss is one endpoint, the read enable of a
 fragment-queue macro, where the repair found no buffer that keeps setup at or above zero. Both misses are
