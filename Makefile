@@ -145,8 +145,8 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.key $(STAMPS)/route.done
 # Slew and setup misses that only the final extraction shows are repaired on the routed
 # database, in a flow variant of its own whose 6_final is the base database.
 POSTROUTE_SETTINGS := POSTROUTE_SETUP_MARGIN=20 POSTROUTE_HOLD_MARGIN=5
-POSTROUTE_INPUTS := $(STAMPS)/finish.key flow/config.mk flow/postroute.tcl flow/grt_pre.tcl \
-	flow/final_layers.tcl constraints/func.sdc
+POSTROUTE_INPUTS := $(STAMPS)/finish.key flow/config.mk flow/postroute.tcl flow/gate_move.tcl \
+	flow/grt_pre.tcl flow/final_layers.tcl constraints/func.sdc
 POSTROUTE_RESULTS := $(FLOW)/results/asap7/gather_engine/postroute
 
 $(STAMPS)/postroute.key: $(STAMPS)/finish.key FORCE

@@ -14,9 +14,12 @@ set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
-foreach corner {WC BC} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+proc read_extraction {} {
+    foreach corner {WC BC} {
+        read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
+    }
 }
+read_extraction
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -58,6 +61,16 @@ global_route -start_incremental
 # example a net whose load the repair resized read 0 fF of wire without it and 0.142 fF with it
 # (0.109 fF extracted).
 est::set_parasitics_src placement
+# Clock gates whose gating check the extraction reads as missed move toward their enable drivers
+# first (flow/gate_move.tcl), so that the repairs below see the moved gate, and the hold repair
+# mends what the later gated branch takes from the registers that feed it. A moved gate is a
+# changed cell, so its nets are routed again with the others.
+source $::env(PROJECT_ROOT)/flow/gate_move.tcl
+set moved_gates [gate_move 0 0.5]
+gate_move_estimate $moved_gates read_extraction
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # Setup is repaired by sizing, Vt swap, pin swap and cloning, without new buffers: once the global
 # router holds the routed database's guides, the resizer builds a new buffer's tree from them, and
