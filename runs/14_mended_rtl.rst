@@ -195,18 +195,111 @@ sizing has little left. The last driver also reaches the gate through 15.5 fF of
 database the gate stands at (156.4, 74.3) um, at the root of its branch, and that driver
 (``buffer/_11609_``, on net ``buffer/load_low``) at (121.8, 127.2) um, 88 um away.
 
-A probe on a copy of the global-route database in memory, at SS with placement parasitics and nothing
-written back, moved the gate to (139.0, 100.4) um, halfway to that driver, and legalized it. The gating check
-went from -28.1 to +17.8 ps. The gate's branch then clocks 58 ps later, so the worst setup from the 512
-``window_low`` registers fell from +353.0 to +295.1 ps and into them rose from +64.6 to +116.2 ps, while the
-worst hold into them, at a scan input (``buffer/window_low[439]`` SI), fell from +30.3 to -27.6 ps. That is the
-kind of miss that the flow's scan-input split and hold repair mend. A move of the gate, or of its enable logic,
-is a change of the flow, so it restarts the clock tree stage, and it was not made in this run. In run 11 the same
-check was met, so this is a matter of where this netlist's placement put the gate against its logic, and
-it is the first item for the next stage of this run. The hold miss is one endpoint, the read enable of a
-fragment-queue macro, where the repair found no buffer that keeps setup at or above zero. Both misses are
-on global-route parasitics, which read setup 20 to 45 ps worse than the extraction after detailed routing,
-and the post-route repair works on both.
+The hold miss is one endpoint, the read enable of a fragment-queue macro, where the repair found no buffer
+that keeps setup at or above zero. In run 11 the same gating check was met, so this is a matter of where this
+netlist's placement put the gate against its logic. In run 11, global-route parasitics read setup -4.8 ps
+after the repair, and the extraction of the routed database -7.3 ps before the post-route repair.
+
+Window gate: probes before the post-route repair
+------------------------------------------------
+
+Each probe worked on a copy of the global-route database in memory, at SS with placement parasitics for every
+net, and wrote nothing back. That estimate reads the gating check at -28.1 ps, as the tree database did, but
+reads 271 hold misses at FF where the global-route parasitics read one, so its hold figures are pessimistic and
+serve only to compare the probes with one another.
+
+The gate's clock comes from a leaf of the free tree (``clkbuf_leaf_68_clk`` at (167.3, 78.3) um) through a
+balance buffer, and the gate drives one BUFx24 beside it, whose two loads stand at (180.1, 63.7) and
+(121.3, 75.1) um. The branch's 512 registers lie on both sides of the gate, and its leaves clock at 531 to
+552 ps, 190 ps after the gate. The gate stands at the root of its branch, 88 um from the enable's driver.
+
+.. list-table:: Probes on the window gate (global-route database, placement parasitics, SS setup, FF hold)
+   :header-rows: 1
+
+   * - change
+     - gating check, ps
+     - effect on the gated branch
+   * - none
+     - -28.1
+     -
+   * - gate moved a third of the way toward the enable's driver
+     - +3.7
+     - worst hold -37.2 ps at a scan input of the branch
+   * - gate moved halfway
+     - +18.2
+     - worst hold -51.5 ps (scan inputs); 147 of the 300 worst hold endpoints are the branch's
+   * - gate moved three quarters of the way
+     - +38.6
+     - worst hold -78.2 ps, 828 endpoints of the branch under zero
+   * - gate moved onto the driver's site
+     - +58.5
+     - worst hold -107.6 ps
+   * - a BUFx6f on the enable, beside the gate
+     - -44.8
+     - none; the long wire stays on the driver and the buffer adds its delay
+   * - gate, its balance buffer and the branch's first buffer moved halfway together
+     - +16.0
+     - leaves 34 ps later; 184 endpoints of the branch under zero
+   * - gate replaced by an ICGx5 on each of the branch's 38 leaf nets, with a tree of BUFx6f in groups of
+       eight for the enable (applied to the seven gates whose check read under 50 ps)
+     - -17.3 at the worst new gate
+     - the new gates clock 170 to 200 ps later than the old, but the enable's tree adds about 120 ps
+
+Moving the gate trades its gating check against hold in its branch, about one for one. The move by half
+meets A0's check with the least hold to mend, so the post-route repair moves a gate whose check the
+extraction reads as missed halfway toward its enable's driver (``flow/gate_move.tcl``), estimates that gate's
+nets again from placement, and leaves the branch's hold to its hold repair.
+
+A netlist with a gate split in this way passes sign-off's equivalence check: on a copy of the placed database
+with the window gate's 512 registers split between the gate and a second ICG by x, ``signoff run
+signoff/gather_engine.toml --only equiv`` passed 6 of 6 items in 58 s. The leaf-level split was not taken into
+the flow, since its enable tree gave back most of what the later clock gained.
+
+B0 is short on the same checks. On this estimate at 980 ps, the gating checks of the upper window gate
+(``buffer/high_gate``, +9.4 ps), the input gate (``buffer/input_gate``, +27.8 ps) and the four rotators'
+select gates (+36.8 to +45.8 ps) have less than the 40 ps that B0's period takes away, and their paths are on
+SLVT cells already, so the B0 rounds' Vt swaps cannot mend them.
+
+Detailed route
+--------------
+
+``make route`` ran the router of release 1.0 unchanged on cores 0 to 7, from 16:37 to 19:59 UTC: 3 hours
+24 minutes (12,244 s), at 43.4 GB at its peak. The probes above ran beside it on cores 8 to 14, each a few
+gigabytes, during its first two passes. It ended with no violation, 1,040,973 um of wire and 1,359,183 vias.
+
+.. list-table:: Detailed routing by pass
+   :header-rows: 1
+
+   * - pass
+     - violations after it, run 14
+     - minutes, run 14
+     - violations after it, run 13
+     - minutes, run 13
+   * - 0
+     - 38,244
+     - 45.4
+     - 39,402
+     - 41.1
+   * - 1
+     - 4,530
+     - 67.4
+     - 4,625
+     - 57.2
+   * - 2
+     - 2,969
+     - 48.1
+     - 3,388
+     - 39.8
+   * - 3
+     - 139
+     - 28.9
+     - 124
+     - 23.3
+   * - 4 and 5
+     - 4, 0
+     - 5.5
+     - 2, 2, 0 (passes 4 to 6)
+     - 8.4
 
 Not run yet
 -----------

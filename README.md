@@ -117,7 +117,7 @@ is open and not met. Known weaknesses and what was not run are listed in `doc/in
 |---|---|
 | `make synth`, `floorplan`, `place` | OpenROAD-flow-scripts stages, each redone only when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `finish` | clock tree, global route, detailed route, fill and GDS; the tree and global route repair with the margins of `CTS_SETTINGS` and `ROUTE_SETTINGS`, the latter in `flow/grt_post.tcl`; `DRT_LAST_ITERATION=N` stops the router after pass N |
-| `make postroute` | post-route repair of the routed database, the base flow's last stage (`flow/postroute.tcl`: repair on the extraction, changed nets estimated from placement; legalization of the changed cells; pass-by-pass route of the changed nets with the clock rules lifted), final report and GDS; its `6_final` is the base database |
+| `make postroute` | post-route repair of the routed database, the base flow's last stage (`flow/postroute.tcl`: a clock gate whose gating check the extraction reads as missed moved halfway toward its enable's driver (`flow/gate_move.tcl`); repair on the extraction, changed nets estimated from placement; legalization of the changed cells; pass-by-pass route of the changed nets with the clock rules lifted), final report and GDS; its `6_final` is the base database |
 | `make eco` | B0 timing ECO round at 940 ps on a copy of the base database (`flow/eco.tcl`): the most shared drivers on the failing paths first, then Vt swaps within a margin; swaps to a master of another layout taken back; the base's extraction read again after each repair, which is exact since every wire stays; clock nets and cells held; a route only for nets that lost their pins' shapes, with the clock wires fixed; its `6_final` is the ECO database |
 | `make check-frozen` | compares the ECO database with the base: macros, supply shapes, clock wires and cells, the touched count by kind against 4% and the SLVT share (`scripts/check_frozen.py`) |
 | `make views` | hand-off views of both databases in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, and `handoff.txt` naming the database, its run (`RUN=N`), verdict and disturbed instances; listed in `doc/views.rst`) |
