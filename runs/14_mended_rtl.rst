@@ -301,6 +301,33 @@ gigabytes, during its first two passes. It ended with no violation, 1,040,973 um
      - 2, 2, 0 (passes 4 to 6)
      - 8.4
 
+Fill, final report and GDS of the routed database (``make finish``) took 9 minutes; the flow's own drop
+analysis there read 1.79% on VDD and 1.89% on VSS at the slow corner.
+
+Post-route repair
+-----------------
+
+``make postroute`` (commit b15ef5c's ``flow/postroute.tcl`` with ``flow/gate_move.tcl``) ran from 20:08 to
+21:11 UTC: 54 minutes of script, then 8 minutes of final report and GDS. On the extraction at both corners:
+
+::
+
+   before                  worst slack max -42.7   min -1.6    tns max -106.0
+   gate_move: buffer/low_gate/icg (ENA slack -3.5 ps) from (156.38, 74.25) toward buffer/_11609_ at (121.82, 127.17)
+   gate_move: buffer/low_gate/icg legalized at (139.10, 100.98)
+   after the move          worst slack max -42.7   min -21.6   tns max -102.5
+   after the repair        worst slack max +22.3   min +4.8    tns max 0.0
+                           (extraction, with the changed nets estimated from placement)
+
+The extraction read the window gate's check at -3.5 ps, where global-route parasitics had read -26.0 ps, so
+the gate moved. The worst setup miss was a crossbar register (``packer/east/skid_data[66]``), and 26
+endpoints missed. The repair resized 29 cells (8 up, 21 to a faster Vt), swapped the pins of one and mended
+one slew miss. The move took the worst hold to -21.6 ps at scan inputs of the gated branch
+(``buffer/window_low[487]`` SI); 48 endpoints missed hold, and 33 hold buffers took them to +4.8 ps, the worst
+now the read enable of ``operations/queue_macro[1]`` inside the 5 ps margin. Its route of 151 nets around 69
+new, resized or moved cells left 651 violations after the first pass, 243 after the second and none after the
+third, with the clock nets' rules lifted and put back.
+
 Not run yet
 -----------
 
