@@ -2,9 +2,11 @@
 Run 14: A0 from the mended RTL
 ==============================
 
-Command: ``make grt``, then the later stages, in ``/work/main`` with ``build`` a link to an empty folder, on
-commit 8a5ce45 for synthesis (the RTL as frozen now) and later commits that change no stage input. The flow is
-that of release 1.0, on cores 0 to 7 with eight threads.
+Command: ``make grt``, ``make route`` and ``make postroute``, then the steps of ``make signoff`` one by one, in
+``/work/main`` with ``build`` a link to an empty folder at the start. Synthesis to global route ran at commit
+8a5ce45 (the RTL as frozen now) and later commits that change no input of those stages; detailed route and the
+post-route repair at commit b15ef5c, whose ``flow/gate_move.tcl`` is the only change of the flow from release
+1.0. The flow runs on cores 0 to 7 with eight threads.
 
 The RTL mends four faults of release 1.0: the table base that the core samples, STATUS.CORE_RESET after an
 APB reset, the timing of read-data errors on held beats, and the two idle cycles at list changes. Only the
@@ -328,8 +330,80 @@ now the read enable of ``operations/queue_macro[1]`` inside the 5 ps margin. Its
 new, resized or moved cells left 651 violations after the first pass, 243 after the second and none after the
 third, with the clock nets' rules lifted and put back.
 
-Not run yet
+A0 sign-off
 -----------
 
-Detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
-own scripts.
+``taskset -c 8-14 signoff run signoff/gather_engine.toml --record -j 7 --out build/signoff/full``, with the
+sign-off files of commit b15ef5c, from 21:17 to 22:23 UTC (65 minutes), ended::
+
+   SIGNOFF PASS gather_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: A0 sign-off of run 14's base database, against release 1.0's (run 13)
+   :header-rows: 1
+
+   * - figure
+     - run 14
+     - release 1.0
+   * - setup, ``func`` at SS
+     - +19.5 ps (``packer/rotator[2]`` select to a byte-merge register)
+     - +20.5 ps
+   * - hold, ``func`` at FF
+     - +4.8 ps (``operations/queue_macro[1]`` ``ren_in``)
+     - +5.0 ps
+   * - setup at TT and FF
+     - +169.3 and +248.7 ps (``rd_tvalid`` to ``buffer/input_gate/icg`` ENA)
+     - +183.5 and +254.3 ps
+   * - clock-pin slew at TT; port skew of ``core_clk`` at SS
+     - 40.5 ps; 40.6 ps (bar 49 ps)
+     - 53.7 ps; 19.6 ps
+   * - static IR drop, VDD and VSS
+     - 1.78% and 1.76%
+     - 1.78% and 1.76%
+   * - power on the workload at TT
+     - 188.2 mW
+     - 188.0 mW
+   * - cell area; wire length; timed endpoints
+     - 16,269 um2; 1,041,110 um; 53,818
+     - 15,955 um2; 1,033,120 um; 52,596
+   * - bench goals
+     - 522.4 and 261.2 Gb/s, latency 5 cycles
+     - the same
+
+The gating check of the moved window gate no longer binds at A0. With ``--record`` the run wrote its figures
+to ``runs/signoff.csv``; the rows of ``gather_engine_eco`` there are still release 1.0's B0 figures (run 12),
+restored after the stopped B0 run below had overwritten them with the four figures that it measured without a
+database.
+
+B0 ECO
+------
+
+``make eco`` ran on cores 0 to 7 beside the A0 sign-off, from 21:11 UTC. On the base's extraction at 940 ps:
+
+::
+
+   eco: the base database, on its extraction
+   worst slack max -20.5   worst slack min 4.8   tns max -456.7
+   eco: 5 of 12 shared drivers changed
+   eco: after the repair, on the extraction and the changed nets' estimates
+   worst slack max -7.7    worst slack min 4.8   tns max -11.8
+   eco: touched 139 of 117830 base instances (0.12%, limit 4.0%): 2 added, 0 removed, 137 resized, 0 moved
+   eco: SLVT 1448 of 117812 cells (1.23%, limit 32.0%)
+
+The first repair pass left 2 of 192 failing endpoints, the worst the gating check of the moved window gate
+(``buffer/low_gate/icg/ENA``, -13.5 ps), whose enable path is on SLVT cells already; after the round's later
+passes it reads -7.7 ps on the extraction with the changed nets' estimates. Its two hold buffers then needed a route of 12 nets. The router's first pass
+covers the whole die, at about 45 GB, and with the A0 sign-off beside it the machine ran out of memory: the
+kernel stopped the ECO's OpenROAD at 21:53 (exit 137). There is therefore no B0 database. The B0 sign-off that
+followed found no database and failed on every layout check (6 passed: its RTL checks, with bench goals of
+544.7 and 272.3 Gb/s), and ``make check-frozen`` failed for want of the ECO database.
+
+Even with the route completed, this round would not meet B0: the window gate's check stays short, and Vt swaps
+in place cannot mend it. Moving the gate further at A0 gives its check more time but costs hold in its branch,
+about one for one (the probe table above), and a new base also needs a new A0 sign-off.
+
+Not run
+-------
+
+The B0 sign-off on a database, ``make check-frozen``, the B0 views and the own scripts on the B0 database: the
+ECO stage did not finish, as above. The views and the own scripts of the base database ran after its sign-off;
+their reports are in ``build/reports/base`` and ``build/views/base`` and are not quoted here.

@@ -131,11 +131,12 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none, as runs 11 and 12
      - 115,033 instances; B0 115 Vt swaps (0.10%)
    * - :doc:`14 <14_mended_rtl>`
-     - A0 from the RTL with the table-base, status, read-data and list-change mends; global route with repair
-       (in progress)
-     - -26.0 ps (global route)
-     - -0.06 ns
-     - -7.8 ps (global route)
+     - A0 from the RTL with the table-base, status, read-data and list-change mends; window gate moved by the
+       post-route repair; A0 sign-off SIGNOFF PASS; B0 ECO stopped in its route (memory), -7.7 ps on its
+       estimate at the window gate's gating check
+     - +19.5 ps (sign-off, extracted)
+     - 0
+     - +4.8 ps
      - none
-     - not run
+     - 0 (six passes; the post-route repair's route three)
      - 102,732 synthesized cells; 49.6% after placement

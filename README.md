@@ -15,10 +15,10 @@ band and the crossbar east of it. The routed picture is in the run record (`runs
 
 ## Targets and results
 
-The RTL at this commit is not signed off yet, and its layout (run 14) has reached the global route (see
-Status). The signed-off databases are those of release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL
-frozen at commit 4e35bdd, and every layout figure in the first table is theirs. The second table gives the
-figures of this commit's RTL.
+The RTL at this commit is signed off for A0 by run 14's base database; its B0 database is not built yet (see
+Status). Release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL frozen at commit 4e35bdd, is the
+signed-off design for both steppings, and every layout figure in the first table is its own. The second table
+gives the figures of this commit's RTL and of run 14's A0 base.
 
 Every figure of the first table comes from run 13, the release run: one `make signoff RUN=13
 SIGNOFF_FLAGS=--release` from an empty build folder, whose sign-offs, views and own scripts ran at commit
@@ -56,10 +56,19 @@ explain how each was reached. Timing figures are the sign-off's, on the final ex
 
 The RTL of this commit, by `signoff run` with `--only design,bench,coverage,mutants` on
 `signoff/gather_engine.toml` (980 ps) and `--only bench,goals` on `signoff/gather_engine_eco.toml` (940 ps),
-and its first synthesis in run 14:
+its synthesis in run 14, and run 14's A0 base judged by the whole `signoff run signoff/gather_engine.toml
+--record` with the sign-off files of commit b15ef5c (`runs/14_mended_rtl.rst`):
 
 | target | limit | result |
 |---|---|---|
+| A0 sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) |
+| `func` at SS, TT and FF, A0 | setup and hold met | setup +19.5, +169.3 and +248.7 ps; hold +25.0, +13.9 and +4.8 ps |
+| `shift` at SS, TT and FF, A0 | 10 ns, setup and hold met | setup +7,456.1, +7,608.3 and +7,658.0 ps; hold +25.0, +13.9 and +4.8 ps |
+| B0 at 940 ps | SIGNOFF PASS | not built: the ECO stage's route was stopped by the machine's memory limit; its repair's estimate read -7.7 ps at the lower window gate's gating check |
+| static IR drop, A0 | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) |
+| power on the workload, A0 | none stated | 188.2 mW at TT, sign-off estimate |
+| clock-pin slew, port registers' arrival, A0 | 60 ps at TT; within 49 ps of the mean | 40.5 ps; port skew 40.6 ps at SS |
+| DRC, LVS, routing, A0 | clean | all pass (routing: 0 of 119,359 signal nets open, 0 violations) |
 | bench runs | 12, all pass | 12 of 12 at 980 ps and at 940 ps |
 | throughput, 16-byte fragments | 522 Gb/s at A0, 545 Gb/s at B0 (B0 goal 544.6) | 522.4 Gb/s at 980 ps, 544.7 Gb/s at 940 ps |
 | throughput, 8-byte fragments | 261 Gb/s at A0 (B0 goal 272.0) | 261.2 Gb/s at 980 ps, 272.3 Gb/s at 940 ps |
@@ -77,11 +86,13 @@ and coverage runs in CI.
 ## Netlist freeze
 
 The netlist of release 1.0 is frozen at commit 14bc231, whose flow built its base database (run 11), and
-`make signoff` at tag `v1.0` rebuilds both of its databases. The RTL of this commit needs a new A0 base
-database (run 14), whose netlist is frozen once it passes sign-off. From then on the RTL, the A0 scripts, the
-macro placement, the clock tree and the power grid stay as they are, and B0 is built only by timing ECO rounds
-on a copy of the base (`make eco`). The ECO script (`flow/eco.tcl`) and its settings serve the new base as they
-are, so no ECO or metal-change script of release 1.0 is left out of the build.
+`make signoff` at tag `v1.0` rebuilds both of its databases. Run 14's base database, built by the flow at
+commit b15ef5c from the RTL frozen at commit 8a5ce45, passes A0 sign-off, but its netlist is not frozen: its
+B0 ECO round could not mend one clock-gating check at 940 ps (see Status), and a mend may need a new base.
+Once a base of this RTL passes both sign-offs, its netlist is frozen, and from then on the RTL, the A0 scripts,
+the macro placement, the clock tree and the power grid stay as they are, and B0 is built only by timing ECO
+rounds on a copy of the base (`make eco`). The ECO script (`flow/eco.tcl`) and its settings serve the new base
+as they are, so no ECO or metal-change script of release 1.0 is left out of the build.
 
 ## Status
 
@@ -97,13 +108,21 @@ Open. The RTL mends four faults of release 1.0, each with a bench phase that fai
   current list's last, so one-beat entries keep one beat a cycle across work requests.
 
 The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 Gb/s). The RTL bench meets them
-at 940 ps, and the next B0 sign-off judges them on a database.
+at 940 ps (544.7 and 272.3 Gb/s); no B0 database of this RTL has been judged against them yet.
 
-Run 14 (`runs/14_mended_rtl.rst`) builds A0 from this RTL with the flow of release 1.0. It has reached
-the global route, without overflow, at setup -26.0 ps (one clock-gating check) and hold -7.8 ps (one macro
-input) on global-route parasitics. Detailed routing, the post-route repair, the B0 ECO at 940 ps, both sign-offs, the views and the
-own scripts remain, about six hours at run 13's stage times. Until they pass, this RTL is not signed off, and
-release 1.0 (tag `v1.0`, runs 11 to 13) is the signed-off design.
+Run 14 (`runs/14_mended_rtl.rst`) builds A0 from this RTL with the flow of release 1.0, and a post-route
+repair that moves a clock gate whose gating check the extraction reads as missed halfway toward its enable's
+driver (`flow/gate_move.tcl`). The detailed route ended clean, the repair moved the input buffer's lower
+window gate (its check read -3.5 ps) and closed setup and hold, and the whole A0 sign-off of the base
+database gives SIGNOFF PASS: setup +19.5 ps and hold +4.8 ps, power 188.2 mW, IR drop 1.78% and 1.76%.
+
+B0 is not done for this RTL. The ECO stage's repair at 940 ps, by Vt swaps in place, ended at -7.7 ps on its
+estimate, at the gating check of the same window gate, whose path is on SLVT cells already. Its route of 12
+nets beside the base's sign-off was then stopped by the machine's memory limit, so there is no B0 database,
+and the B0 sign-off, the frozen-structure check and the B0 views were not run. On the global-route estimate
+the upper window gate, the input gate and the four rotators' select gates also have less than the 40 ps that
+B0 takes away (`runs/14_mended_rtl.rst`). Until B0 passes, this RTL is not signed off for B0, and release 1.0
+(tag `v1.0`, runs 11 to 13) is the signed-off design for both steppings.
 
 Release 1.0 was signed off by the release run (run 13), which rebuilt both databases from an empty `build/`
 and judged both with `--release`: SIGNOFF PASS for the base (29 passed) and for the ECO database (30 passed),
