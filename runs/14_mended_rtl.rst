@@ -405,5 +405,9 @@ Not run
 -------
 
 The B0 sign-off on a database, ``make check-frozen``, the B0 views and the own scripts on the B0 database: the
-ECO stage did not finish, as above. The views and the own scripts of the base database ran after its sign-off;
-their reports are in ``build/reports/base`` and ``build/views/base`` and are not quoted here.
+ECO stage did not finish, as above. The views of the base database were started after its sign-off and
+stopped after two of their six steps had finished, so that this work could land; the own scripts of the base
+(``make own-scripts DB=base``) were not run. The base's floorplan picture by unit (``runs/14/floorplan.png``)
+and its routed picture (``runs/14/final.png``, ``scripts/layout_picture.tcl``) were made from it.
+
+.. image:: 14/final.png

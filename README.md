@@ -119,7 +119,8 @@ database gives SIGNOFF PASS: setup +19.5 ps and hold +4.8 ps, power 188.2 mW, IR
 B0 is not done for this RTL. The ECO stage's repair at 940 ps, by Vt swaps in place, ended at -7.7 ps on its
 estimate, at the gating check of the same window gate, whose path is on SLVT cells already. Its route of 12
 nets beside the base's sign-off was then stopped by the machine's memory limit, so there is no B0 database,
-and the B0 sign-off, the frozen-structure check and the B0 views were not run. On the global-route estimate
+and the B0 sign-off, the frozen-structure check and the B0 views were not run. Neither were the base's
+views (stopped after two of six steps) nor the own scripts on either database. On the global-route estimate
 the upper window gate, the input gate and the four rotators' select gates also have less than the 40 ps that
 B0 takes away (`runs/14_mended_rtl.rst`). Until B0 passes, this RTL is not signed off for B0, and release 1.0
 (tag `v1.0`, runs 11 to 13) is the signed-off design for both steppings.
