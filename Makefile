@@ -305,11 +305,12 @@ picture: place
 		XDG_RUNTIME_DIR=/tmp/runtime-$$USER openroad -no_init -exit $(CURDIR)/scripts/layout_picture.tcl
 
 # Whole sign-off
-# Rebuilds every stage to the base database when its inputs changed. The base's sign-off then
-# runs on cores 8-14 beside the ECO stage on cores 0-7 (the ECO routes nothing unless a change
-# needs it, and the base's detailed route is over by then), and the ECO database's sign-off
-# follows the ECO on cores 0-7. The frozen-structure check, the views and the project's own
-# scripts on each database come last. All of them run, and any failure fails the target.
+# Rebuilds every stage to the base database when its inputs changed, then the ECO stage alone:
+# when a change needs a route, its router's passes cover the whole die at about 45 GB, and beside
+# the base's sign-off the machine ran out of memory (run 14). The two sign-offs then run side by
+# side, the base's on cores 8-14 and the ECO database's on cores 0-7. The frozen-structure check,
+# the views and the project's own scripts on each database come last. All of them run, and any
+# failure fails the target.
 # DB selects the database of the own scripts: base (A0) or eco (B0).
 DB ?= base
 ifeq ($(DB),eco)
@@ -372,9 +373,9 @@ own-scripts:
 SIGNOFF_FLAGS ?=
 signoff: postroute
 	@status=0; mkdir -p $(REPORTS); \
+	$(MAKE) --no-print-directory eco || status=1; \
 	taskset -c 8-14 signoff run signoff/gather_engine.toml $(SIGNOFF_FLAGS) -j 7 --out build/signoff/full \
 		> $(REPORTS)/signoff_base.txt 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco || status=1; \
 	taskset -c 0-7 signoff run signoff/gather_engine_eco.toml $(SIGNOFF_FLAGS) -j 7 --out build/signoff/eco \
 		> $(REPORTS)/signoff_eco.txt 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \

@@ -143,7 +143,7 @@ is open and not met. Known weaknesses and what was not run are listed in `doc/in
 | `make views` | hand-off views of both databases in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, and `handoff.txt` naming the database, its run (`RUN=N`), verdict and disturbed instances; listed in `doc/views.rst`) |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
 | `make timing`, `congestion`, `picture` | placed timing at 980 and 940 ps, a global-route estimate, the layout picture |
-| `make signoff` | every stage to the base and the ECO database; the base's sign-off beside the ECO stage, then the ECO database's (seven threads each), the frozen-structure check, the views and the own scripts below on each database; `SIGNOFF_FLAGS=--release` runs both sign-offs with the release bars |
+| `make signoff` | every stage to the base and the ECO database; the ECO stage alone, then both databases' sign-offs side by side (seven threads each), the frozen-structure check, the views and the own scripts below on each database; `SIGNOFF_FLAGS=--release` runs both sign-offs with the release bars |
 | `make own-scripts DB=base` or `DB=eco` | the own scripts below on one database, reports in `build/reports/base` or `build/reports/eco`; each of them takes `DB` too (base by default) |
 | `make targets` | placed instances, starting utilization and SLVT share (`scripts/check_targets.py`); `make targets-test` shows the check failing on bad inputs |
 | `make floorplan-picture` | picture of the final database by unit, with macros and pins and without routing (`scripts/floorplan_picture.py`, klayout through `$PYTHON_EXE`) |
