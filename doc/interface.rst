@@ -407,11 +407,13 @@ beat (or ending its packet) to the edge that transfers that output beat, with th
 ``tx_tready`` high. The crossbar issues one group of operations a cycle. An output beat therefore leaves 4
 cycles after its completing read-data beat, plus one cycle for each group that takes bytes from that read-data
 beat, up to the group that completes the output beat. When one group finishes the beat the latency is 5 cycles.
+An output beat never leaves in the same cycle as the output beat before it, because the east port transfers one
+beat a cycle. A beat that the same group completes after another beat (a packet's short last beat, for example)
+therefore leaves one cycle after that beat.
 The latency run measures this on contiguous 16-byte fragments and prints it as ``FIGURE latency_cycles``.
 Shorter fragments spread a beat over more groups. The table gives the latency for a list of one entry of
 contiguous fragments from a 64-byte aligned source, as the largest over the packet's output beats. Its other
-rows follow from the rule. A simulation of the RTL at commit 670a8c8, with a copy of the bench kept outside the
-project, gave the same figures, but no bench run checks them.
+rows follow from the rule.
 
 .. list-table:: Latency of contiguous fragments (cycles)
    :header-rows: 1

@@ -267,8 +267,10 @@ east port when a single group takes bytes from it.
 
 The group that uses a beat is already decoded when the beat arrives, because the expander runs ahead of the
 data. The crossbar issues one group a cycle, so every further group that takes bytes from the completing beat,
-up to the group that completes the output beat, adds a cycle. Short chained fragments spread one beat over many
-groups (six for contiguous 3-byte fragments at NFRAG = 4), and the interface document gives the latency that
+up to the group that completes the output beat, adds a cycle. An output beat never leaves in the same cycle as
+the output beat before it, because the east port sends one beat a cycle. A beat that the same group completes
+after another beat therefore leaves one cycle later. Short chained fragments spread one beat over many groups
+(six for contiguous 3-byte fragments at NFRAG = 4), and the interface document gives the latency that
 results and the entries for which the bound holds. A beat that goes through the input buffer takes two cycles
 more (buffer write, then its read data register). The bound is ten cycles, and the transmit scheduler's
 cut-through timer depends on it, so we close timing within these stages and add none.
