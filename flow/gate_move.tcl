@@ -2,13 +2,15 @@
 # A clock gate sits upstream in the tree, so its clock arrives well before the registers' (153 ps
 # against 360 ps for a register that launches its enable, run 14's tree database at SS), and its
 # gating check has that much less time than a register's setup. Where the check misses, the gate
-# is moved halfway toward the cell that drives its enable: the enable's wire shortens, its slew
-# and so the gate's setup time fall, and the gate's clock and its gated branch arrive later.
-# Halfway keeps the gated branch's delay, and the hold that it takes from the registers feeding
-# the branch, to what a hold repair can mend. Run 14's probe on its global-route database, with
-# placement parasitics, moved buffer/low_gate/icg by a third and by half: the check went from
-# -28.1 to +3.7 and +18.2 ps, and the worst hold into the gated registers at FF to -37.2 and
-# -51.5 ps (scan inputs). The cells left in place are held, so the legalizer moves only the gates.
+# is moved part of the way toward the cell that drives its enable: the enable's wire shortens, its
+# slew and so the gate's setup time fall, and the gate's clock and its gated branch arrive later.
+# The check gains about 85 ps per whole distance, and the later branch takes hold from the
+# registers that feed it, which the hold repair must mend. Run 14's probe on its global-route
+# database, with placement parasitics, moved buffer/low_gate/icg from -28.1 ps to +18.2 ps by half
+# and +38.6 ps by three quarters, with the worst hold into the gated registers at FF at -51.5 and
+# -78 ps. The B0 round cannot mend this check, since its enable path is on SLVT cells already:
+# after a move by half it read -7.7 ps at 940 ps (run 14), so the caller moves by three quarters.
+# The cells left in place are held, so the legalizer moves only the gates.
 proc gate_move_enable_driver {inst} {
   set net [[$inst findITerm ENA] getNet]
   if {$net eq "NULL"} {
