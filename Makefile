@@ -178,9 +178,12 @@ $(STAMPS)/postroute.done: $(STAMPS)/postroute.key $(STAMPS)/finish.done
 # master of another layout (runs/12_b0_eco.rst). Should a change need it, only the changed cells
 # move, and only their nets are routed again.
 # ECO_TOUCHED_PCT and ECO_SLVT_PCT are the specification's limits, which stop a round that
-# passes them. The margin covers the difference between the round's estimate of a changed net
-# and its extraction (2.4 ps on the flow's gcd example in run 10).
-ECO_SETTINGS := CORE_PERIOD=940 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 ECO_WALL_PREFIX=packer/ \
+# passes them. The setup margin covers the difference between the round's estimate of a changed
+# net and its extraction (2.4 ps on the flow's gcd example in run 10). The hold margin is 1 ps,
+# since the base's own hold repair leaves many endpoints just above zero on its extraction (run
+# 15: +0.6 ps at FF, 158 endpoints under 5 ps), and the round is to mend what its swaps break,
+# not to rework the base's hold. A hold buffer's nets are short, so their estimate is close.
+ECO_SETTINGS := CORE_PERIOD=940 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=1 ECO_WALL_PREFIX=packer/ \
 	ECO_SHARED_ENDPOINTS=4 ECO_SHARED_DRIVERS=12 ECO_SETUP_MOVES=vt_swap \
 	ECO_MAX_DISPLACEMENT=10 ECO_TOUCHED_PCT=4 ECO_SLVT_PCT=32 ECO_IN_PLACE=1 ECO_ROUTE=1
 ECO_INPUTS := $(STAMPS)/postroute.key flow/config.mk flow/eco.tcl flow/grt_pre.tcl flow/final_layers.tcl \

@@ -263,7 +263,16 @@ proc repair_setup_and_hold {} {
     repair_timing -setup -setup_margin $::setup_margin -sequence $::env(ECO_SETUP_MOVES) \
         -skip_buffer_removal -verbose
     unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal -verbose
+    # The hold repair can stop with RSZ-3009 when it finds no load to buffer on a driver (run 15,
+    # a flop's D pin driven by one gate). The round then goes on, and the attempt below judges
+    # hold on the extraction, so an endpoint that the repair did not reach is still read.
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_buffer_removal \
+            -verbose} message]} {
+        if {![string match "*RSZ-3009*" $message]} {
+            error $message
+        }
+        puts "eco: hold repair stopped: $message"
+    }
     set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 }
 repair_setup_and_hold
