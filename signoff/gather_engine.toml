@@ -1,6 +1,10 @@
 include = "signoff/gather_engine.limits.toml"
 design = "design.json"
 
+# The timing audit of func at SS ran past its time-out of 60 minutes on run 15's base, with the
+# other checks beside it, so every time-out is five times the tool's own.
+patience = 5
+
 # The base database, after the post-route repair, and its GDS. Another routed database can be
 # judged while working with -D final=PATH (without the extension); the GDS checks then fail
 # for want of its GDS.
