@@ -8,8 +8,9 @@
 # registers that feed it, which the hold repair must mend. Run 14's probe on its global-route
 # database, with placement parasitics, moved buffer/low_gate/icg from -28.1 ps to +18.2 ps by half
 # and +38.6 ps by three quarters, with the worst hold into the gated registers at FF at -51.5 and
-# -78 ps. The B0 round cannot mend this check, since its enable path is on SLVT cells already:
-# after a move by half it read -7.7 ps at 940 ps (run 14), so the caller moves by three quarters.
+# -78 ps. The gated registers of the input buffer's window are port registers, so the move is
+# held to half: by three quarters, run 15's base put them 76.5 ps after the mean arrival at SS,
+# over the port-skew bar of 49 ps.
 # The cells left in place are held, so the legalizer moves only the gates.
 proc gate_move_enable_driver {inst} {
   set net [[$inst findITerm ENA] getNet]

@@ -66,7 +66,7 @@ est::set_parasitics_src placement
 # mends what the later gated branch takes from the registers that feed it. A moved gate is a
 # changed cell, so its nets are routed again with the others.
 source $::env(PROJECT_ROOT)/flow/gate_move.tcl
-set moved_gates [gate_move 0 0.75]
+set moved_gates [gate_move 0 0.5]
 gate_move_estimate $moved_gates read_extraction
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
