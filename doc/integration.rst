@@ -8,7 +8,8 @@ NIC places two of them, one per port. The die is 274.32 × 170.64 um and holds t
 on the east edge, APB on the north edge, and clock, reset and scan come in on the south edge. Stepping A0 runs
 ``core_clk`` at 980 ps and stepping B0 at 940 ps, from the same frozen database. Both are signed off for
 release 1.0 (see `Steppings A0 and B0`_). The RTL after release 1.0 has a base database that passes A0
-sign-off (run 14) and no B0 database yet (see `Known weaknesses and what was not run`_).
+sign-off (run 14) and no B0 database that passes B0 sign-off (see `Known weaknesses and what was not
+run`_).
 
 Ports, registers and their behaviour are specified in *Gather datatype engine interface*, and the internal
 design in *Gather datatype engine* (the specification). This note gives what the chip needs on top of them.
@@ -461,8 +462,11 @@ Known weaknesses and what was not run
        errors and the gap at list changes, as the interface document now states. No port, pin, register
        address or view format changes. Its A0 base database (run 14) passes A0 sign-off (``SIGNOFF PASS``,
        setup +19.5 ps, hold +4.8 ps); its B0 ECO did not finish, and its repair read -7.7 ps at a clock-gating
-       check that Vt swaps cannot mend. Until a base of this RTL and its B0 ECO both pass sign-off, the views and
-       every layout figure in this note are those of release 1.0 (commit 1280a0b).
+       check that Vt swaps cannot mend. Run 15 moved that gate further on a new base: its B0 database meets
+       the gating check and the B0 throughput goals, but both of its sign-offs fail port skew (76.5 ps at SS,
+       the window's port registers behind the moved gate), and B0 misses setup by 3.6 ps at the input gate.
+       Until a base of this RTL and its B0 ECO both pass sign-off, the views and every layout figure in this
+       note are those of release 1.0 (commit 1280a0b).
    * - sign-off verdict
      - Release 1.0, A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``, and again with ``--release``. The release run (run 13) rebuilt both databases from an empty build folder, equal to runs 11's and 12's, and both passed with ``--release`` in its ``make signoff``.
    * - slew at SS

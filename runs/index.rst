@@ -4,7 +4,7 @@ Runs
 
 Runs 04 to 13 are made on the RTL of commit 4e35bdd, release 1.0's. Its netlist is frozen at commit 14bc231,
 whose flow built run 11's signed-off base database (A0), and run 12 built the B0 database from it by timing
-ECO rounds at 940 ps. Run 14 is made on the RTL frozen at commit 8a5ce45.
+ECO rounds at 940 ps. Runs 14 and 15 are made on the RTL frozen at commit 8a5ce45.
 
 Each run that decided something has a record in this folder. Figures are at the slow corner (SS) at 980 ps
 unless the column says otherwise. Placed and clock-tree figures use placement parasitics, and the SRAM figures
@@ -140,3 +140,12 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - 0 (six passes; the post-route repair's route three)
      - 102,732 synthesized cells; 49.6% after placement
+   * - :doc:`15 <15_b0_gate_move>`
+     - run 14's route with the window gate moved three quarters of the way; B0 ECO (6 hold buffers, 144 Vt
+       swaps); both sign-offs fail on port skew (76.5 ps), B0 also on setup at the input gate; move taken back
+     - +17.1 ps (A0 sign-off); -3.6 ps (B0 sign-off)
+     - 0; -3.6 ps (B0)
+     - +0.6 ps (A0); +1.0 ps (B0)
+     - none
+     - 0 (post-route repair's route four passes, the ECO's two)
+     - 16,307 um2 of cells (A0)

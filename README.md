@@ -15,17 +15,18 @@ band and the crossbar east of it. The routed picture is in the run record (`runs
 
 ## Targets and results
 
-The RTL at this commit is signed off for A0 by run 14's base database; its B0 database is not built yet (see
-Status). Release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL frozen at commit 4e35bdd, is the
-signed-off design for both steppings, and every layout figure in the first table is its own. The second table
-gives the figures of this commit's RTL and of run 14's A0 base.
+The RTL at this commit is signed off for A0 by run 14's base database, which the flow at this commit builds;
+it is not signed off for B0 (see Status). Release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL frozen
+at commit 4e35bdd, is the signed-off design for both steppings, and every layout figure in the first table is
+its own. The second table gives the figures of this commit's RTL, of run 14's A0 base and of run 15's B0
+database.
 
 Every figure of the first table comes from run 13, the release run: one `make signoff RUN=13
 SIGNOFF_FLAGS=--release` from an empty build folder, whose sign-offs, views and own scripts ran at commit
 1280a0b (`runs/13_release_run.rst`). A0 figures are from its base database, B0 figures from its ECO database. Both databases equal those of runs 11
 (A0) and 12 (B0) in DEF and netlist byte for byte, so every figure equals theirs; the records of those runs
 explain how each was reached. Timing figures are the sign-off's, on the final extraction. Runs are recorded in
-`runs/` (table in `runs/index.rst`), and open items stand in `signoff/pending`, which is empty.
+`runs/` (table in `runs/index.rst`). Open items of this commit stand in `signoff/pending`.
 
 | target | limit | release 1.0, A0 at 980 ps (run 13) | release 1.0, B0 at 940 ps (run 13) |
 |---|---|---|---|
@@ -56,15 +57,18 @@ explain how each was reached. Timing figures are the sign-off's, on the final ex
 
 The RTL of this commit, by `signoff run` with `--only design,bench,coverage,mutants` on
 `signoff/gather_engine.toml` (980 ps) and `--only bench,goals` on `signoff/gather_engine_eco.toml` (940 ps),
-its synthesis in run 14, and run 14's A0 base judged by the whole `signoff run signoff/gather_engine.toml
---record` with the sign-off files of commit b15ef5c (`runs/14_mended_rtl.rst`):
+its synthesis in run 14, run 14's A0 base judged by the whole `signoff run signoff/gather_engine.toml
+--record` with the sign-off files of commit b15ef5c (`runs/14_mended_rtl.rst`), and run 15's B0 database
+judged by the whole `signoff run signoff/gather_engine_eco.toml` at commit 97b3c27
+(`runs/15_b0_gate_move.rst`):
 
 | target | limit | result |
 |---|---|---|
 | A0 sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) |
 | `func` at SS, TT and FF, A0 | setup and hold met | setup +19.5, +169.3 and +248.7 ps; hold +25.0, +13.9 and +4.8 ps |
 | `shift` at SS, TT and FF, A0 | 10 ns, setup and hold met | setup +7,456.1, +7,608.3 and +7,658.0 ps; hold +25.0, +13.9 and +4.8 ps |
-| B0 at 940 ps | SIGNOFF PASS | not built: the ECO stage's route was stopped by the machine's memory limit; its repair's estimate read -7.7 ps at the lower window gate's gating check |
+| B0 at 940 ps | SIGNOFF PASS | not built on run 14's base: its ECO round read -7.7 ps at the lower window gate's gating check, and its route was stopped by the memory limit. Run 15's B0 database, on a base with the gate moved further: SIGNOFF FAIL (27 passed), setup -3.6 ps at SS at the input gate's gating check and port skew 76.5 ps (bar 47 ps) |
+| B0 throughput goals, run 15's B0 database | 544.6 and 272.0 Gb/s | 544.7 and 272.3 Gb/s (sign-off goals pass) |
 | static IR drop, A0 | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) |
 | power on the workload, A0 | none stated | 188.2 mW at TT, sign-off estimate |
 | clock-pin slew, port registers' arrival, A0 | 60 ps at TT; within 49 ps of the mean | 40.5 ps; port skew 40.6 ps at SS |
@@ -107,23 +111,29 @@ Open. The RTL mends four faults of release 1.0, each with a bench phase that fai
 - The cache records each list's end, and the expander reads the next list's first entry in the cycle after the
   current list's last, so one-beat entries keep one beat a cycle across work requests.
 
-The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 Gb/s). The RTL bench meets them
-at 940 ps (544.7 and 272.3 Gb/s); no B0 database of this RTL has been judged against them yet.
+The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 Gb/s). Run 15's B0 database
+meets them in its sign-off (544.7 and 272.3 Gb/s).
 
 Run 14 (`runs/14_mended_rtl.rst`) builds A0 from this RTL with the flow of release 1.0, and a post-route
 repair that moves a clock gate whose gating check the extraction reads as missed halfway toward its enable's
 driver (`flow/gate_move.tcl`). The detailed route ended clean, the repair moved the input buffer's lower
 window gate (its check read -3.5 ps) and closed setup and hold, and the whole A0 sign-off of the base
-database gives SIGNOFF PASS: setup +19.5 ps and hold +4.8 ps, power 188.2 mW, IR drop 1.78% and 1.76%.
+database gives SIGNOFF PASS: setup +19.5 ps and hold +4.8 ps, power 188.2 mW, IR drop 1.78% and 1.76%. The
+flow at this commit builds this base.
 
-B0 is not done for this RTL. The ECO stage's repair at 940 ps, by Vt swaps in place, ended at -7.7 ps on its
-estimate, at the gating check of the same window gate, whose path is on SLVT cells already. Its route of 12
-nets beside the base's sign-off was then stopped by the machine's memory limit, so there is no B0 database,
-and the B0 sign-off, the frozen-structure check and the B0 views were not run. Neither were the base's
-views (stopped after two of six steps) nor the own scripts on either database. On the global-route estimate
-the upper window gate, the input gate and the four rotators' select gates also have less than the 40 ps that
-B0 takes away (`runs/14_mended_rtl.rst`). Until B0 passes, this RTL is not signed off for B0, and release 1.0
-(tag `v1.0`, runs 11 to 13) is the signed-off design for both steppings.
+B0 is not signed off for this RTL. On run 14's base the ECO stage's Vt swaps ended at -7.7 ps on its
+estimate, at the gating check of the moved window gate, whose enable path is on SLVT cells already, and its
+route was stopped by the memory limit. Run 15 (`runs/15_b0_gate_move.rst`) moved the gate three quarters of
+the way instead. Its B0 round then closed the window gate's check and reached +4.9 ps on its estimate,
+touching 150 instances (0.13%), and its database passes the frozen-structure check and the B0 throughput
+goals. Both sign-offs of run 15 fail, though. The window's registers are port registers, and the later gated
+clock puts them 76.5 ps after the mean arrival at SS, over the port-skew bar (49 ps at A0, 47 ps at B0). At
+B0, setup at SS also misses by 3.6 ps from `rd_tvalid` to the input gate, a path that the ECO round read
+against another reference register for the port's outside delay. The gate move is therefore back at half,
+and B0 needs a change that gives the window gate's check more time without moving the window's clock: a
+shorter enable path to the gate, or a gate split by leaf with a faster enable tree (both need a new A0 base).
+Until B0 passes, release 1.0 (tag `v1.0`, runs 11 to 13) is the signed-off design for both steppings. The
+B0 miss stands in `signoff/pending`.
 
 Release 1.0 was signed off by the release run (run 13), which rebuilt both databases from an empty `build/`
 and judged both with `--release`: SIGNOFF PASS for the base (29 passed) and for the ECO database (30 passed),
