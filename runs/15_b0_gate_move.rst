@@ -193,6 +193,18 @@ timing and B0 headroom scripts on either database, the own scripts on the B0 dat
 views of the base were started after its sign-off and stopped when the sign-offs had failed. The probe of
 the ECO database's port reference register was stopped unfinished.
 
+With run 14's base back in the stage cache, its own scripts ran from 04:33 to 04:50 UTC (``make
+own-scripts`` steps one by one, ``DB=base``), and all pass::
+
+   PASS instances: 117,830 placed (117,810 cells, 20 macros) against about 115,000 (103,500 to 126,500)
+   scan shift: PASS, 16 chains, longest 794, 1663 bits checked
+   FOURSTATE PASS: no control output is X or Z after both resets
+   980 ps: corner slow setup WNS 19.5 ps, hold WNS 25.0 ps; corner fast setup WNS 248.9 ps, hold WNS 4.8 ps
+   940 ps: corner slow setup WNS -20.5 ps TNS -0.5 ns; corner fast hold WNS 4.8 ps
+   core_clk slow: 11919 sinks and 20 macro pins, insertion 393.4 to 590.6 ps
+
+Its views were not run.
+
 .. image:: 15/final.png
 
 The routed B0 database of run 15 (``scripts/layout_picture.tcl``), without the supply grid.

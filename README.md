@@ -119,7 +119,9 @@ repair that moves a clock gate whose gating check the extraction reads as missed
 driver (`flow/gate_move.tcl`). The detailed route ended clean, the repair moved the input buffer's lower
 window gate (its check read -3.5 ps) and closed setup and hold, and the whole A0 sign-off of the base
 database gives SIGNOFF PASS: setup +19.5 ps and hold +4.8 ps, power 188.2 mW, IR drop 1.78% and 1.76%. The
-flow at this commit builds this base. Its views and the own scripts on it were not run.
+flow at this commit builds this base. The own scripts pass on it (run 15's record): scan shift through the
+16 chains, the four-state simulation, the targets, and final timing of +19.5 ps setup and +4.8 ps hold at
+980 ps (-20.5 ps setup at 940 ps before any ECO). Its views were not run.
 
 B0 is not signed off for this RTL. On run 14's base the ECO stage's Vt swaps ended at -7.7 ps on its
 estimate, at the gating check of the moved window gate, whose enable path is on SLVT cells already, and its
