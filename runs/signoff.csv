@@ -18,4 +18,17 @@ gather_engine,wire_length_um,1.04111e+06
 gather_engine_eco,bench_gbps,544.7
 gather_engine_eco,bench_gbps_short,272.3
 gather_engine_eco,bench_latency_cycles,5
-gather_engine_eco,synth_cells,118177
+gather_engine_eco,cell_area_um2,15954.7
+gather_engine_eco,core_area_um2,45853.5
+gather_engine_eco,die_area_um2,46810
+gather_engine_eco,excepted_endpoints,308
+gather_engine_eco,exceptions,18
+gather_engine_eco,hold_slack_ns,0.005011
+gather_engine_eco,max_delays_ns,10.94
+gather_engine_eco,period_ns,0.94
+gather_engine_eco,power_mw,193.443
+gather_engine_eco,setup_slack_ns,0.010375
+gather_engine_eco,synth_cells,115013
+gather_engine_eco,timed_endpoints,52596
+gather_engine_eco,touched_pct,0.0999887
+gather_engine_eco,wire_length_um,1.03312e+06
