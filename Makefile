@@ -144,7 +144,7 @@ $(STAMPS)/finish.done: $(STAMPS)/finish.key $(STAMPS)/route.done
 # Post-route repair
 # Slew and setup misses that only the final extraction shows are repaired on the routed
 # database, in a flow variant of its own whose 6_final is the base database.
-POSTROUTE_SETTINGS := POSTROUTE_SETUP_MARGIN=20 POSTROUTE_HOLD_MARGIN=5
+POSTROUTE_SETTINGS := POSTROUTE_SETUP_MARGIN=20 POSTROUTE_HOLD_MARGIN=5 POSTROUTE_GATE_SWAP_LIMIT=45
 POSTROUTE_INPUTS := $(STAMPS)/finish.key flow/config.mk flow/postroute.tcl flow/gate_move.tcl \
 	flow/grt_pre.tcl flow/final_layers.tcl constraints/func.sdc
 POSTROUTE_RESULTS := $(FLOW)/results/asap7/gather_engine/postroute
@@ -160,7 +160,6 @@ $(STAMPS)/postroute.done: $(STAMPS)/postroute.key $(STAMPS)/finish.done
 	rm -rf $(foreach d,results logs reports objects,$(FLOW)/$(d)/asap7/gather_engine/postroute)
 	mkdir -p $(POSTROUTE_RESULTS)
 	cp $(RESULTS)/6_final.odb $(POSTROUTE_RESULTS)/6_0_routed.odb
-	cp $(RESULTS)/6_final.sdc $(POSTROUTE_RESULTS)/6_0_routed.sdc
 	cp $(RESULTS)/6_final.spef $(POSTROUTE_RESULTS)/6_0_routed.spef
 	$(BACKEND) FLOW_VARIANT=postroute $(POSTROUTE_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/postroute.tcl \
 		RUN_LOG_NAME_STEM=6_0_postroute run
@@ -201,7 +200,6 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.key $(STAMPS)/postroute.done
 	rm -rf $(foreach d,results logs reports objects,$(FLOW)/$(d)/asap7/gather_engine/eco)
 	mkdir -p $(ECO_RESULTS)
 	cp $(POSTROUTE_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_base.odb
-	cp $(POSTROUTE_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_0_base.sdc
 	cp $(POSTROUTE_RESULTS)/6_final.spef $(ECO_RESULTS)/6_0_base.spef
 	$(BACKEND) FLOW_VARIANT=eco $(ECO_SETTINGS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
 	$(BACKEND) FLOW_VARIANT=eco do-6_report do-gds

@@ -1,22 +1,31 @@
 # B0 timing ECO round on the frozen base database
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_base.odb 6_0_base.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_base.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Clocks and parasitics
-# The constraints are read again with CORE_PERIOD from the stage settings, so the round repairs
-# at the B0 clock and writes it into its SDC.
+# Parasitics, then clocks
+# The constraints give the port delays against the register nearest the mean clock arrival,
+# picked when they are read, and OpenSTA can't move a delay to another reference later. So the
+# extraction is read first and the base's written SDC not at all, as sign-off does. On run 14's
+# base the reference clock arrives at 476.2 ps at SS with the constraints read before the
+# extraction and at 483.3 ps with them read after it. Run 15's round, which read them before,
+# closed a port path that sign-off then found 3.6 ps short.
+# The constraints are read with CORE_PERIOD from the stage settings, so the round repairs at the
+# B0 clock and writes it into its SDC.
 if {![info exists ::env(CORE_PERIOD)]} {
     error "eco: CORE_PERIOD is not set, so the round would time the base clock"
+}
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
 }
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
-foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/6_0_base.spef
-}
 set period [get_property [get_clocks core_clk] period]
 if {$period != $::env(CORE_PERIOD)} {
     error "eco: core_clk is timed at $period ps, not at CORE_PERIOD $::env(CORE_PERIOD) ps"

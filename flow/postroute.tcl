@@ -2,24 +2,29 @@
 # Slew, setup and hold are repaired with the final extraction, and only the nets whose pins
 # changed or moved are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_routed.odb 6_0_routed.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_0_routed.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Clocks and parasitics
+# Parasitics, then clocks
 # The repair reads the final extraction. A net that it creates or changes loses its extracted
 # wire, and is then estimated from its pins' placement (see Repair below); the estimate differs
 # from the extraction that follows, so the repair leaves margins.
-set ::clock_tree_built 1
-source $::env(PROJECT_SDC)
-set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+# The constraints are read after the extraction because they pick the reference register of the
+# port delays by its clock arrival when they are read, as sign-off does (see flow/eco.tcl).
 proc read_extraction {} {
     foreach corner {WC BC} {
         read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed.spef
     }
 }
 read_extraction
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -54,6 +59,43 @@ foreach net [$block getNets] {
 # Buffers that the flow placed (scan splits, SRAM clock buffers) must stay, so none is removed.
 source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
 global_route -start_incremental
+# Clock gates whose gating check the extraction reads as missed move toward their enable drivers
+# first (flow/gate_move.tcl), so that the repairs below see the moved gate, and the hold repair
+# mends what the later gated branch takes from the registers that feed it. A moved gate is a
+# changed cell, so its nets are routed again with the others.
+source $::env(PROJECT_ROOT)/flow/gate_move.tcl
+set moved_gates [gate_move 0 0.5]
+
+# Clock gates near their gating check at the B0 clock
+# Synthesis maps every clock gate at LVT. At SLVT the gate's setup time is about 10 ps shorter
+# at SS (ICGx2, enable slew 40 to 80 ps), and its gated branch arrives about as much earlier.
+# B0's clock is 40 ps shorter, and the B0 round repairs only by Vt swaps, which cannot reach a
+# gate. So every gate whose check has less than 45 ps of slack here takes SLVT before the
+# netlist is frozen. A probe of run 14's base at 940 ps, with the constraints read after the
+# extraction, moved 29 such gates from -20.2 ps worst to -13.3 ps (buffer/input_gate/icg, whose
+# enable comes from rd_tvalid) and buffer/low_gate/icg from -6.0 to +1.0 ps. The swap comes
+# after the move, which is decided at LVT, and before the estimates take over, so the gates'
+# nets keep their extraction. A moved gate's nets still carry their old extraction here, which
+# decides only whether it takes SLVT.
+set gate_swap_limit [expr {$::env(POSTROUTE_GATE_SWAP_LIMIT)}]
+set swapped_gates 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(ICGx[0-9]+_ASAP7_75t_)L$} $master -> family]} {
+        continue
+    }
+    set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+    if {![string is double -strict $slack]} {
+        error "postroute: no setup slack at [$inst getName]/ENA ($slack)"
+    }
+    if {$slack < $gate_swap_limit} {
+        replace_cell [$inst getName] ${family}SL
+        puts [format "postroute: %s to %sSL (ENA slack %.1f ps)" [$inst getName] $family $slack]
+        incr swapped_gates
+    }
+}
+puts "postroute: $swapped_gates clock gates to SLVT"
+
 # Without a source of estimates, the resizer judges every net that it changes by its pins alone
 # (EST-0027, no wire), which made run 08's post-route repair build a long-wire buffer with 36 loads and 380 ps
 # of slew. With placement as the source, set after the extraction is read, the nets left as they
@@ -61,12 +103,6 @@ global_route -start_incremental
 # example a net whose load the repair resized read 0 fF of wire without it and 0.142 fF with it
 # (0.109 fF extracted).
 est::set_parasitics_src placement
-# Clock gates whose gating check the extraction reads as missed move toward their enable drivers
-# first (flow/gate_move.tcl), so that the repairs below see the moved gate, and the hold repair
-# mends what the later gated branch takes from the registers that feed it. A moved gate is a
-# changed cell, so its nets are routed again with the others.
-source $::env(PROJECT_ROOT)/flow/gate_move.tcl
-set moved_gates [gate_move 0 0.5]
 gate_move_estimate $moved_gates read_extraction
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
