@@ -7,9 +7,8 @@ NIC places two of them, one per port. The die is 274.32 × 170.64 um and holds t
 115,013 cells. Data flows from west to east. The host interface connects on the west edge, the packet builder
 on the east edge, APB on the north edge, and clock, reset and scan come in on the south edge. Stepping A0 runs
 ``core_clk`` at 980 ps and stepping B0 at 940 ps, from the same frozen database. Both are signed off for
-release 1.0 (see `Steppings A0 and B0`_). The RTL after release 1.0 has a base database that passes A0
-sign-off (run 14) and no B0 database that passes B0 sign-off (see `Known weaknesses and what was not
-run`_).
+release 1.0 (see `Steppings A0 and B0`_). The RTL after release 1.0 has a base database and a B0 database
+that both pass sign-off (run 16, see `Known weaknesses and what was not run`_).
 
 Ports, registers and their behaviour are specified in *Gather datatype engine interface*, and the internal
 design in *Gather datatype engine* (the specification). This note gives what the chip needs on top of them.
@@ -460,13 +459,12 @@ Known weaknesses and what was not run
    * - RTL after release 1.0
      - The RTL mends the table base sampling, STATUS.CORE_RESET after an APB reset, the timing of read-data
        errors and the gap at list changes, as the interface document now states. No port, pin, register
-       address or view format changes. Its A0 base database (run 14) passes A0 sign-off (``SIGNOFF PASS``,
-       setup +19.5 ps, hold +4.8 ps); its B0 ECO did not finish, and its repair read -7.7 ps at a clock-gating
-       check that Vt swaps cannot mend. Run 15 moved that gate further on a new base: its B0 database meets
-       the gating check and the B0 throughput goals, but both of its sign-offs fail port skew (76.5 ps at SS,
-       the window's port registers behind the moved gate), and B0 misses setup by 3.6 ps at the input gate.
-       Until a base of this RTL and its B0 ECO both pass sign-off, the views and every layout figure in this
-       note are those of release 1.0 (commit 1280a0b).
+       address or view format changes. Run 16 built its A0 base and B0 database, and both give ``SIGNOFF
+       PASS``: A0 setup +22.4 ps and hold +4.7 ps, B0 setup +1.3 ps at SS on the input buffer's lower window
+       gate and hold +4.3 ps, 149 Vt swaps in place (0.13%). Its post-route repair gives SLVT to the 30
+       clock gates within 45 ps of their gating check. Run 16 went on from run 14's detailed route in the stage cache, so no release
+       run of this RTL has been made, and the layout figures elsewhere in this note are release 1.0's
+       (commit 1280a0b) unless they name run 16.
    * - sign-off verdict
      - Release 1.0, A0: ``SIGNOFF PASS`` on run 11's base database, whole, and again with ``--release``. B0: ``SIGNOFF PASS`` on run 12's ECO database, whole, with ``--record``, and again with ``--release``. The release run (run 13) rebuilt both databases from an empty build folder, equal to runs 11's and 12's, and both passed with ``--release`` in its ``make signoff``.
    * - slew at SS

@@ -702,7 +702,7 @@ Clock tree
 M1 to M4 there. The trunk runs north on M7 over those macros into the middle band and ends near the centre of
 the core, close to the boundary between control and crossbar. The west and east port registers, about 270 um
 apart, are then each about 135 um from the trunk, and the tree balances them against each other. Sign-off holds
-the registers on port paths within 30 ps of the mean clock arrival. The SRAM clock pins are taken off before
+the registers on port paths within 5% of the period of the mean clock arrival (49 ps at A0, 47 ps at B0). The SRAM clock pins are taken off before
 the tree is built. Each macro then gets a BUFx12f beside its clock pins, fed from the nearest leaf that
 drives flops and descends from ``clk`` through clock buffers alone. A leaf below a clock gate would gate the
 macro's clock, which the RTL does not (the equivalence check of run 05's routed database found 14 of the 32
@@ -717,6 +717,13 @@ shares its net with functional loads gets a delay cell of its own before hold re
 the macro and port hold cells this comes to about 7,400 delay cells, against the 4,000 of the instance budget.
 Macro inputs that miss hold on a net shared with other loads, such as a write bus to several cache banks, get a
 delay cell of their own in the same way (run 06).
+
+A clock gate's clock pin sits upstream in the tree, so its gating check has less time than a register's setup.
+The post-route repair moves a gate whose check misses at 980 ps halfway toward its enable's driver, which shortens
+the enable wire and delays the gate's clock. Moving it further delays its branch too much for port registers
+below it (run 15). Every gate within 45 ps of its check, which would miss at 940 ps, is then swapped to SLVT.
+At SS an SLVT gate needs about 10 ps less setup time on its enable and its branch arrives about as much earlier
+(30 of 284 gates in run 16).
 
 ``scan_en`` is a constant in both modes, so placement leaves it unbuffered. Before the tree is built, the
 constant is lifted and ``repair_design`` gives it a buffer tree (957 buffers in run 06), since it reaches the

@@ -4,7 +4,8 @@ Runs
 
 Runs 04 to 13 are made on the RTL of commit 4e35bdd, release 1.0's. Its netlist is frozen at commit 14bc231,
 whose flow built run 11's signed-off base database (A0), and run 12 built the B0 database from it by timing
-ECO rounds at 940 ps. Runs 14 and 15 are made on the RTL frozen at commit 8a5ce45.
+ECO rounds at 940 ps. Runs 14 to 16 are made on the RTL frozen at commit 8a5ce45, whose netlist is frozen at
+commit 35a9d0a: run 16 built its signed-off base database and B0 database.
 
 Each run that decided something has a record in this folder. Figures are at the slow corner (SS) at 980 ps
 unless the column says otherwise. Placed and clock-tree figures use placement parasitics, and the SRAM figures
@@ -149,3 +150,13 @@ rest on the typical-only macro models with a 10% derate, so they are estimates.
      - none
      - 0 (post-route repair's route four passes, the ECO's two)
      - 16,307 um2 of cells (A0)
+   * - :doc:`16 <16_gate_slvt>`
+     - run 14's route; post-route repair with the window gate moved by half and 30 clock gates within 45 ps of
+       their check at SLVT; constraints read after the extraction; B0 ECO of 149 Vt swaps in place, no route;
+       A0 and B0 sign-off SIGNOFF PASS
+     - +22.4 ps (A0 sign-off); +1.3 ps (B0 sign-off)
+     - 0
+     - +4.7 ps (A0); +4.3 ps (B0)
+     - none (run 14's global route)
+     - 0 (post-route repair's route five passes; no ECO route)
+     - 16,268.5 um2 of cells; 117,823 instances

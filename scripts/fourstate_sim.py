@@ -81,7 +81,8 @@ def main():
     timescale.write_text("`timescale 1ns / 1ps\n")
 
     sources = [str(timescale)] + sorted(str(path) for path in (ROOT / "macros").glob("*.sv"))
-    sources += [str(ROOT / "sim" / "ICGx2_ASAP7_75t_L.sv"), *cells, str(netlist),
+    sources += sorted(str(path) for path in (ROOT / "sim").glob("ICG*.sv"))
+    sources += [*cells, str(netlist),
                 str(ROOT / "tb" / "fourstate_tb.sv")]
     image = out / "fourstate.vvp"
     run(["iverilog", "-g2012", "-o", str(image), "-s", "fourstate_tb", *sources], out / "compile.log")

@@ -15,11 +15,10 @@ band and the crossbar east of it. The routed picture is in the run record (`runs
 
 ## Targets and results
 
-The RTL at this commit is signed off for A0 by run 14's base database, which the flow at this commit builds;
-it is not signed off for B0 (see Status). Release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL frozen
-at commit 4e35bdd, is the signed-off design for both steppings, and every layout figure in the first table is
-its own. The second table gives the figures of this commit's RTL, of run 14's A0 base and of run 15's B0
-database.
+The RTL at this commit is signed off for A0 and B0 by run 16's databases, which the flow at this commit builds.
+Release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL frozen at commit 4e35bdd, is the design signed
+off before it, and every layout figure in the first table is its own. The second table gives the figures of
+this commit's RTL and of run 16's A0 base and B0 database.
 
 Every figure of the first table comes from run 13, the release run: one `make signoff RUN=13
 SIGNOFF_FLAGS=--release` from an empty build folder, whose sign-offs, views and own scripts ran at commit
@@ -44,7 +43,7 @@ explain how each was reached. Timing figures are the sign-off's, on the final ex
 | line and branch coverage | 90% | 99.8% and 99.7% | the same |
 | clock insertion, core_clk | none stated | SS 414.0 to 603.5 ps (spread 189.5), TT 309.6 to 461.8, FF 251.6 to 383.1, over all registers and macro clock pins; mean at the registers 473.9, 357.6 and 292.7 ps | the same tree: no clock net, clock cell or sink changed (`make check-frozen`) |
 | clock insertion, apb_clk | none stated | SS 121.7 to 165.0 ps, TT 90.7 to 122.2, FF 73.3 to 98.0 | the same tree |
-| clock-pin slew, port registers' arrival | 60 ps at TT; within 30 ps of the mean | 53.7 ps; port skew 19.6 ps at SS | the same |
+| clock-pin slew, port registers' arrival | 60 ps at TT; within 5% of the period of the mean (49 ps at A0, 47 ps at B0) | 53.7 ps; port skew 19.6 ps at SS | the same |
 | data-pin slew, capacitance, fanout | 320 ps at every corner; library limits | none over at SS, TT or FF (worst slew 276.1 ps at SS) | the same |
 | placed instances | about 50,000 estimated; plan corrected after the first synthesis to about 115,000 (103,500 to 126,500) | 115,033: 115,013 cells and 20 macros | same count |
 | starting utilization | 47% | 47.3% at the floorplan | same outline and cells |
@@ -57,30 +56,31 @@ explain how each was reached. Timing figures are the sign-off's, on the final ex
 
 The RTL of this commit, by `signoff run` with `--only design,bench,coverage,mutants` on
 `signoff/gather_engine.toml` (980 ps) and `--only bench,goals` on `signoff/gather_engine_eco.toml` (940 ps),
-its synthesis in run 14, run 14's A0 base judged by the whole `signoff run signoff/gather_engine.toml
---record` with the sign-off files of commit b15ef5c (`runs/14_mended_rtl.rst`), and run 15's B0 database
-judged by the whole `signoff run signoff/gather_engine_eco.toml` at commit 97b3c27
-(`runs/15_b0_gate_move.rst`):
+its synthesis in run 14, and run 16's base and B0 database, each judged by the whole `signoff run ... --record`
+with the sign-off files of this commit (`runs/16_gate_slvt.rst`). Run 16 went on from run 14's detailed route,
+whose stage keys equal this commit's. Timing figures are the sign-off's, on the final extraction.
 
-| target | limit | result |
-|---|---|---|
-| A0 sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed; frozen, antenna, rebuilt, levels, faults and record not applicable) |
-| `func` at SS, TT and FF, A0 | setup and hold met | setup +19.5, +169.3 and +248.7 ps; hold +25.0, +13.9 and +4.8 ps |
-| `shift` at SS, TT and FF, A0 | 10 ns, setup and hold met | setup +7,456.1, +7,608.3 and +7,658.0 ps; hold +25.0, +13.9 and +4.8 ps |
-| B0 at 940 ps | SIGNOFF PASS | not built on run 14's base: its ECO round read -7.7 ps at the lower window gate's gating check, and its route was stopped by the memory limit. Run 15's B0 database, on a base with the gate moved further: SIGNOFF FAIL (27 passed), setup -3.6 ps at SS at the input gate's gating check and port skew 76.5 ps (bar 47 ps) |
-| B0 throughput goals, run 15's B0 database | 544.6 and 272.0 Gb/s | 544.7 and 272.3 Gb/s (sign-off goals pass) |
-| static IR drop, A0 | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) |
-| power on the workload, A0 | none stated | 188.2 mW at TT, sign-off estimate |
-| clock-pin slew, port registers' arrival, A0 | 60 ps at TT; within 49 ps of the mean | 40.5 ps; port skew 40.6 ps at SS |
-| DRC, LVS, routing, A0 | clean | all pass (routing: 0 of 119,359 signal nets open, 0 violations) |
-| bench runs | 12, all pass | 12 of 12 at 980 ps and at 940 ps |
-| throughput, 16-byte fragments | 522 Gb/s at A0, 545 Gb/s at B0 (B0 goal 544.6) | 522.4 Gb/s at 980 ps, 544.7 Gb/s at 940 ps |
-| throughput, 8-byte fragments | 261 Gb/s at A0 (B0 goal 272.0) | 261.2 Gb/s at 980 ps, 272.3 Gb/s at 940 ps |
-| one-beat entries across work requests | one beat a cycle | 144 beats in 144 cycles over three work requests (short run) |
-| latency, read data to output | 10 core cycles | 5 cycles |
-| mutants caught | 85% | 86.7% (26 of 30); control logic 95% (19 of 20) |
-| line and branch coverage | 90% | 99.8% and 99.7% |
-| synthesized cells | about 100,000 | 102,732 (release 1.0: 99,671) |
+| target | limit | A0 at 980 ps (run 16) | B0 at 940 ps (run 16) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS (28 passed) | SIGNOFF PASS (29 passed) |
+| `func` at SS | setup and hold met | setup +22.4 ps, TNS 0; hold +25.1 ps | setup +1.3 ps, TNS 0; hold +25.1 ps |
+| `func` at TT and FF | setup and hold met | TT setup +173.0, hold +13.9 ps; FF setup +252.8, hold +4.7 ps | TT setup +144.0, hold +13.9 ps; FF setup +212.8, hold +4.3 ps |
+| `shift` at SS, TT and FF | 10 ns, setup and hold met | setup +7,456.5, +7,607.3 and +7,658.0 ps; hold +25.1, +13.9 and +4.7 ps | setup the same; hold +25.1, +13.9 and +4.3 ps |
+| instances touched by the ECO | at most 4% of the base's | 0 (the base) | 149 of 117,823 (0.13%): Vt swaps in place; none added, removed, moved or sized |
+| SLVT share | 32% of cells | 1.1% (1,341 cells) | 1.3% (1,490 cells) |
+| throughput, 16-byte fragments | 522 Gb/s at A0, 545 Gb/s at B0 (B0 goal 544.6) | 522.4 Gb/s (sign-off bench) | 544.7 Gb/s (sign-off bench at 940 ps) |
+| throughput, 8-byte fragments | 261 Gb/s at A0 (B0 goal 272.0) | 261.2 Gb/s (sign-off bench) | 272.3 Gb/s (sign-off bench at 940 ps) |
+| one-beat entries across work requests | one beat a cycle | 144 beats in 144 cycles over three work requests (short run) | same RTL and netlist |
+| latency, read data to output | 10 core cycles | 5 cycles (sign-off bench) | 5 cycles |
+| mutants caught | 85% | 86.7% (26 of 30); control logic 95% (19 of 20) | the same, at 940 ps |
+| line and branch coverage | 90% | 99.8% and 99.7% | the same |
+| bench runs | 12, all pass | 12 of 12 at 980 ps | 12 of 12 at 940 ps |
+| clock-pin slew, port registers' arrival | 60 ps at TT; within 5% of the period of the mean (49 ps at A0, 47 ps at B0) | 40.5 ps; port skew 31.6 ps at SS | the same tree: no clock net, clock cell or sink changed |
+| placed instances | about 115,000 (103,500 to 126,500) | 117,823: 117,803 cells and 20 macros | same count |
+| synthesized cells | about 100,000 | 102,732 (release 1.0: 99,671) | the same netlist |
+| DRC, LVS, routing | clean | all pass (routing: 0 of 119,352 signal nets open, 0 violations) | all pass; no route, every wire is the base's |
+| static IR drop | 2% per rail | VDD 1.78% (12.5 mV), VSS 1.76% (12.3 mV) | VDD 1.83% (12.8 mV), VSS 1.81% (12.7 mV) |
+| power on the workload | none stated | 188.2 mW at TT, sign-off estimate | 193.7 mW at TT at 940 ps, sign-off estimate |
 
 ## RTL freeze
 
@@ -89,18 +89,17 @@ and coverage runs in CI.
 
 ## Netlist freeze
 
-The netlist of release 1.0 is frozen at commit 14bc231, whose flow built its base database (run 11), and
-`make signoff` at tag `v1.0` rebuilds both of its databases. Run 14's base database, built by the flow at
-commit b15ef5c from the RTL frozen at commit 8a5ce45, passes A0 sign-off, but its netlist is not frozen: its
-B0 ECO round could not mend one clock-gating check at 940 ps (see Status), and a mend may need a new base.
-Once a base of this RTL passes both sign-offs, its netlist is frozen, and from then on the RTL, the A0 scripts,
-the macro placement, the clock tree and the power grid stay as they are, and B0 is built only by timing ECO
-rounds on a copy of the base (`make eco`). The ECO script (`flow/eco.tcl`) and its settings serve the new base
-as they are, so no ECO or metal-change script of release 1.0 is left out of the build.
+The netlist of this RTL is frozen at commit 35a9d0a, whose flow built run 16's base database from the RTL frozen
+at commit 8a5ce45. From then on the RTL, the A0 scripts, the macro placement, the clock tree and the power grid
+stay as they are, and B0 is built only by timing ECO rounds on a copy of the base (`make eco`). `make signoff`
+rebuilds both databases. The ECO script (`flow/eco.tcl`) and its settings serve this base as they served
+release 1.0's, so no ECO or metal-change script is left out of the build. The netlist of release 1.0 was frozen
+at commit 14bc231, and `make signoff` at tag `v1.0` rebuilds both of its databases.
 
 ## Status
 
-Open. The RTL mends four faults of release 1.0, each with a bench phase that failed before its mend
+Signed off for A0 and B0 at this commit (run 16, `runs/16_gate_slvt.rst`), with `signoff/pending` empty. The
+RTL mends four faults of release 1.0, each with a bench phase that failed before its mend
 (`doc/verification.rst`):
 
 - The core samples a committed copy of the table base, loaded only by the CTRL write that raises ENABLE and
@@ -111,31 +110,25 @@ Open. The RTL mends four faults of release 1.0, each with a bench phase that fai
 - The cache records each list's end, and the expander reads the next list's first entry in the cycle after the
   current list's last, so one-beat entries keep one beat a cycle across work requests.
 
-The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 Gb/s). Run 15's B0 database
-meets them in its sign-off (544.7 and 272.3 Gb/s).
+Run 14 (`runs/14_mended_rtl.rst`) built A0 from this RTL and passed A0 sign-off, but its B0 round ended at
+-7.7 ps on the gating check of the input buffer's lower window gate, which the post-route repair had moved
+halfway toward its enable's driver. Moving that gate further (run 15, `runs/15_b0_gate_move.rst`) closed the
+check but put the window's port registers 76.5 ps after the mean clock arrival at SS, over the port-skew bar.
+Run 16 keeps the half move, and the post-route repair then gives SLVT to every clock gate within 45 ps of its
+check (30 gates), which shortens the gate's setup time by about 10 ps at SS and brings its branch earlier. The
+post-route repair and the ECO round also read the constraints after the extraction now, so that the port
+delays count from the same reference register as in sign-off. Run 15's round had closed a path from
+`rd_tvalid` that sign-off found 3.6 ps short.
 
-Run 14 (`runs/14_mended_rtl.rst`) builds A0 from this RTL with the flow of release 1.0, and a post-route
-repair that moves a clock gate whose gating check the extraction reads as missed halfway toward its enable's
-driver (`flow/gate_move.tcl`). The detailed route ended clean, the repair moved the input buffer's lower
-window gate (its check read -3.5 ps) and closed setup and hold, and the whole A0 sign-off of the base
-database gives SIGNOFF PASS: setup +19.5 ps and hold +4.8 ps, power 188.2 mW, IR drop 1.78% and 1.76%. The
-flow at this commit builds this base. The own scripts pass on it (run 15's record): scan shift through the
-16 chains, the four-state simulation, the targets, and final timing of +19.5 ps setup and +4.8 ps hold at
-980 ps (-20.5 ps setup at 940 ps before any ECO). Its views were not run.
+Both sign-offs of run 16 give SIGNOFF PASS. A0 has +22.4 ps setup and +4.7 ps hold, and port skew is 31.6 ps
+(bar 49 ps). The B0 round made 149 Vt swaps in place (0.13% of the base's instances) and needed no route. B0
+has +1.3 ps setup at SS, on the window gate's check, and +4.3 ps hold at FF. That B0 margin is thin. The own
+scripts pass on both databases, and the views of both were written (see the run record).
 
-B0 is not signed off for this RTL. On run 14's base the ECO stage's Vt swaps ended at -7.7 ps on its
-estimate, at the gating check of the moved window gate, whose enable path is on SLVT cells already, and its
-route was stopped by the memory limit. Run 15 (`runs/15_b0_gate_move.rst`) moved the gate three quarters of
-the way instead. Its B0 round then closed the window gate's check and reached +4.9 ps on its estimate,
-touching 150 instances (0.13%), and its database passes the frozen-structure check and the B0 throughput
-goals. Both sign-offs of run 15 fail, though. The window's registers are port registers, and the later gated
-clock puts them 76.5 ps after the mean arrival at SS, over the port-skew bar (49 ps at A0, 47 ps at B0). At
-B0, setup at SS also misses by 3.6 ps from `rd_tvalid` to the input gate, a path that the ECO round read
-against another reference register for the port's outside delay. The gate move is therefore back at half,
-and B0 needs a change that gives the window gate's check more time without moving the window's clock: a
-shorter enable path to the gate, or a gate split by leaf with a faster enable tree (both need a new A0 base).
-Until B0 passes, release 1.0 (tag `v1.0`, runs 11 to 13) is the signed-off design for both steppings. The
-B0 miss stands in `signoff/pending`.
+The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 Gb/s), and run 16's B0 database
+meets them (544.7 and 272.3 Gb/s). Run 16 went on from run 14's detailed route in the stage cache, whose keys
+equal this commit's, so it is not a rebuild from an empty `build/`, and no release run has been made of this
+RTL.
 
 Release 1.0 was signed off by the release run (run 13), which rebuilt both databases from an empty `build/`
 and judged both with `--release`: SIGNOFF PASS for the base (29 passed) and for the ECO database (30 passed),
@@ -149,8 +142,8 @@ is open and not met. Known weaknesses and what was not run are listed in `doc/in
 |---|---|
 | `make synth`, `floorplan`, `place` | OpenROAD-flow-scripts stages, each redone only when the content of its inputs changes |
 | `make cts`, `grt`, `route`, `finish` | clock tree, global route, detailed route, fill and GDS; the tree and global route repair with the margins of `CTS_SETTINGS` and `ROUTE_SETTINGS`, the latter in `flow/grt_post.tcl`; `DRT_LAST_ITERATION=N` stops the router after pass N |
-| `make postroute` | post-route repair of the routed database, the base flow's last stage (`flow/postroute.tcl`: a clock gate whose gating check the extraction reads as missed moved halfway toward its enable's driver (`flow/gate_move.tcl`); repair on the extraction, changed nets estimated from placement; legalization of the changed cells; pass-by-pass route of the changed nets with the clock rules lifted), final report and GDS; its `6_final` is the base database |
-| `make eco` | B0 timing ECO round at 940 ps on a copy of the base database (`flow/eco.tcl`): the most shared drivers on the failing paths first, then Vt swaps within a margin; swaps to a master of another layout taken back; the base's extraction read again after each repair, which is exact since every wire stays; clock nets and cells held; a route only for nets that lost their pins' shapes, with the clock wires fixed; its `6_final` is the ECO database |
+| `make postroute` | post-route repair of the routed database, the base flow's last stage (`flow/postroute.tcl`: a clock gate whose gating check the extraction reads as missed moved halfway toward its enable's driver (`flow/gate_move.tcl`); every clock gate within 45 ps of its check, so that would miss at 940 ps, swapped to SLVT; repair on the extraction, changed nets estimated from placement; legalization of the changed cells; pass-by-pass route of the changed nets with the clock rules lifted), final report and GDS; its `6_final` is the base database |
+| `make eco` | B0 timing ECO round at 940 ps on a copy of the base database (`flow/eco.tcl`): the constraints read after the extraction, as sign-off reads them; the most shared drivers on the failing paths first, then Vt swaps within a margin; swaps to a master of another layout taken back; the base's extraction read again after each repair, which is exact since every wire stays; clock nets and cells held; a route only for nets that lost their pins' shapes, with the clock wires fixed; its `6_final` is the ECO database |
 | `make check-frozen` | compares the ECO database with the base: macros, supply shapes, clock wires and cells, the touched count by kind against 4% and the SLVT share (`scripts/check_frozen.py`) |
 | `make views` | hand-off views of both databases in `build/views/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode, and `handoff.txt` naming the database, its run (`RUN=N`), verdict and disturbed instances; listed in `doc/views.rst`) |
 | `make ci-flow` | the flow through placement, both modes' flow checks, `signoff run --early` and the floorplan check |
@@ -173,7 +166,7 @@ Makefile creates when it is missing.
 |---|---|
 | rtl/ | the design, one module per file |
 | macros/ | own behavioural models of the three SRAM macros |
-| sim/ | simulation model of the kit's clock-gate cell for the project's own runs |
+| sim/ | simulation models of the kit's clock-gate cells (LVT and SLVT) for the project's own runs |
 | tb/, model/, tests/cases/ | testbench, reference model, vectors written by `model/make_cases.py` |
 | constraints/ | SDC by mode (`func`, `shift`) |
 | flow/, Makefile | OpenROAD-flow-scripts configuration and hooks |
