@@ -177,3 +177,28 @@ Two of the items in its ``report.json``::
 B0 holds at +1.3 ps at SS, on the window gate's check, and the round's own reading on the extraction was the
 same +1.3 ps. That is thin. Hold at FF is +4.3 ps, on a path into a cache bank's address pins.
 ``--record`` wrote both databases' figures into ``runs/signoff.csv``.
+
+Own scripts and views
+---------------------
+
+From 09:06 to 10:05 UTC, ``make views-base`` and ``make views-eco`` with ``RUN=16``, and the own scripts one by
+one on each database (``DB=base`` and ``DB=eco``). All pass::
+
+   base: PASS instances: 117,823 placed (117,803 cells, 20 macros) against about 115,000 (103,500 to 126,500)
+   base: PASS slvt_share: 1.1% (1,341 of 117,803 cells) against at most 32%
+   eco:  PASS slvt_share: 1.3% (1,490 of 117,803 cells) against at most 32%
+   both: scan shift: PASS, 16 chains, longest 794, 1663 bits checked
+   both: FOURSTATE PASS: no control output is X or Z after both resets
+   base, 980 ps: corner slow setup WNS 22.4 ps TNS 0.0 ns, hold WNS 25.1 ps; corner fast hold WNS 4.7 ps
+   base, 940 ps: corner slow setup WNS -17.6 ps TNS -0.4 ns
+   eco, 940 ps:  corner slow setup WNS 1.3 ps TNS 0.0 ns, hold WNS 25.1 ps; corner fast hold WNS 4.3 ps
+   core_clk slow: 11919 sinks and 20 macro pins, insertion 393.3 to 590.6 ps
+
+The four-state simulation of the base failed at first: Icarus found no module ``ICGx2_ASAP7_75t_SL``, since the
+project's simulation models held only the LVT gate. ``sim/ICGx2_ASAP7_75t_SL.sv`` now supplies it, and both
+databases pass. The first base views were written before the documents were committed, and were written again
+at commit c7416c8.
+
+.. image:: 16/final.png
+
+The routed B0 database of run 16 (``scripts/layout_picture.tcl``), without the supply grid.
