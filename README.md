@@ -15,10 +15,11 @@ band and the crossbar east of it. The routed picture is in the run record (`runs
 
 ## Targets and results
 
-The RTL at this commit is signed off for A0 and B0 by run 16's databases, which the flow at this commit builds.
-Release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL frozen at commit 4e35bdd, is the design signed
-off before it, and every layout figure in the first table is its own. The second table gives the figures of
-this commit's RTL and of run 16's A0 base and B0 database.
+Run 16's A0 base and B0 database of the RTL at this commit each give SIGNOFF PASS in a whole sign-off.
+The `make signoff` run from a clean checkout, which signs this RTL off, has not been made, so this RTL is not yet
+signed off. Release 1.0 (tag `v1.0`), made at commit 1280a0b from the RTL frozen at commit 4e35bdd, is the last design
+signed off, and every layout figure in the first table is its own. The second table gives the figures of this
+commit's RTL and of run 16's A0 base and B0 database.
 
 Every figure of the first table comes from run 13, the release run: one `make signoff RUN=13
 SIGNOFF_FLAGS=--release` from an empty build folder, whose sign-offs, views and own scripts ran at commit
@@ -98,8 +99,10 @@ at commit 14bc231, and `make signoff` at tag `v1.0` rebuilds both of its databas
 
 ## Status
 
-Signed off for A0 and B0 at this commit (run 16, `runs/16_gate_slvt.rst`), with `signoff/pending` empty. The
-RTL mends four faults of release 1.0, each with a bench phase that failed before its mend
+Not yet signed off. Run 16's A0 base and B0 database (`runs/16_gate_slvt.rst`) each give SIGNOFF PASS in a
+whole sign-off, with `signoff/pending` empty. Run 16 went on from run 14's detailed route in the stage cache,
+whose keys equal this commit's; the `make signoff` run from a clean checkout, which signs this RTL off, has not
+been made. The RTL mends four faults of release 1.0, each with a bench phase that failed before its mend
 (`doc/verification.rst`):
 
 - The core samples a committed copy of the table base, loaded only by the CTRL write that raises ENABLE and
@@ -110,25 +113,13 @@ RTL mends four faults of release 1.0, each with a bench phase that failed before
 - The cache records each list's end, and the expander reads the next list's first entry in the cycle after the
   current list's last, so one-beat entries keep one beat a cycle across work requests.
 
-Run 14 (`runs/14_mended_rtl.rst`) built A0 from this RTL and passed A0 sign-off, but its B0 round ended at
--7.7 ps on the gating check of the input buffer's lower window gate, which the post-route repair had moved
-halfway toward its enable's driver. Moving that gate further (run 15, `runs/15_b0_gate_move.rst`) closed the
-check but put the window's port registers 76.5 ps after the mean clock arrival at SS, over the port-skew bar.
-Run 16 keeps the half move, and the post-route repair then gives SLVT to every clock gate within 45 ps of its
-check (30 gates), which shortens the gate's setup time by about 10 ps at SS and brings its branch earlier. The
-post-route repair and the ECO round also read the constraints after the extraction now, so that the port
-delays count from the same reference register as in sign-off. Run 15's round had closed a path from
-`rd_tvalid` that sign-off found 3.6 ps short.
-
-Both sign-offs of run 16 give SIGNOFF PASS. A0 has +22.4 ps setup and +4.7 ps hold, and port skew is 31.6 ps
-(bar 49 ps). The B0 round made 149 Vt swaps in place (0.13% of the base's instances) and needed no route. B0
-has +1.3 ps setup at SS, on the window gate's check, and +4.3 ps hold at FF. That B0 margin is thin. The own
-scripts pass on both databases, and the views of both were written (see the run record).
+In run 16's sign-offs, A0 has +22.4 ps setup and +4.7 ps hold, and port skew is 31.6 ps (bar 49 ps). The B0 round
+made 149 Vt swaps in place (0.13% of the base's instances) and needed no route. B0 has +1.3 ps setup at SS, on the
+window gate's check, and +4.3 ps hold at FF. That B0 margin is thin. The own scripts pass on both databases, and
+the views of both were written (see the run record).
 
 The B0 sign-off configuration holds B0's own throughput goals (544.6 and 272.0 Gb/s), and run 16's B0 database
-meets them (544.7 and 272.3 Gb/s). Run 16 went on from run 14's detailed route in the stage cache, whose keys
-equal this commit's, so it is not a rebuild from an empty `build/`, and no release run has been made of this
-RTL.
+meets them (544.7 and 272.3 Gb/s).
 
 Release 1.0 was signed off by the release run (run 13), which rebuilt both databases from an empty `build/`
 and judged both with `--release`: SIGNOFF PASS for the base (29 passed) and for the ECO database (30 passed),
